@@ -66,7 +66,7 @@ uses.
 Every block column misses exactly one layer, so each layer uses 27
 columns and each column has weight 3. Nine columns miss each layer.
 Columns 0 to 31 carry information symbols, and columns 32 to 35 carry
-parity. Column 32 + k misses layer k.
+parity. Column c misses layer c mod 4.
 
 The shifts and coefficients are chosen by the reference model
 (``model/code_design.py``) and written to the generated tables
@@ -284,19 +284,21 @@ fixed numbers.
 
 The front end takes one edge a cycle for all four lanes. Its stages
 are listed in the following table, with the cycle in which an edge
-read in cycle I occupies each register when no stall intervenes.
+read in cycle I is held in each register when no stall intervenes. The
+banks return the data in cycle I+1, and CAP loads it at the end of that
+cycle.
 
 =======  =====  ======================================================
 Stage    Cycle  Contents
 =======  =====  ======================================================
 Issue    I      Address and enable at the posterior banks of one half
-CAP      I+1    Capture register: the half's four symbols
-S0       I+2    Rotated symbol and edge fields, one per lane (lane entry)
-S1       I+3    Permuted posterior, c_read, R_old(e) of the edge
-S2       I+4    V(x) = Q'(x) - R'_old(x)
-S3       I+5    V''(x) and z
-S4       I+6    D(d)
-M        I+7    Minimum tracking update and variable-message write
+CAP      I+2    Capture register: the half's four symbols
+S0       I+3    Rotated symbol and edge fields, one per lane (lane entry)
+S1       I+4    Permuted posterior, c_read, R_old(e) of the edge
+S2       I+5    V(x) = Q'(x) - R'_old(x)
+S3       I+6    V''(x) and z
+S4       I+7    D(d), and the minimum tracking update (cycle M) with the
+                variable-message write
 =======  =====  ======================================================
 
 A read issues in cycle t only when its word has no pending write and
@@ -421,8 +423,31 @@ one slot.
 6.3 Slot lengths
 ----------------
 
-The model writes D(B), S(B) and L(B) for every budget into
-``doc/code_tables.rst`` and into the generated RTL tables.
+The slot and latency for every budget are listed in the following
+table, as computed by the model's pipeline simulation
+(``python3 -m model.gen_tables``) for the tables of section 2.2. The
+first iteration has 46 stalls and every later one 48, all of one
+cycle, and no read ever waits on a pending write, so
+D(B) = 1,296 B + stalls + 40.
+
+==  ======  ======  ======  ======  ==============
+B   D(B)    S(B)    L(B)    Stalls  Throughput
+==  ======  ======  ======  ======  ==============
+1   1,382   1,862   1,866   46      3,135 Mb/s
+2   2,726   3,206   3,210   94      1,821 Mb/s
+3   4,070   4,550   4,554   142     1,283 Mb/s
+4   5,414   5,894   5,898   190     990 Mb/s
+5   6,758   7,238   7,242   238     807 Mb/s
+6   8,102   8,582   8,586   286     680.2 Mb/s
+7   9,446   9,926   9,930   334     588 Mb/s
+8   10,790  11,270  11,274  382     518 Mb/s
+==  ======  ======  ======  ======  ==============
+
+At B = 6 the slot is 3 cycles inside the 8,585 cycles that the
+specification's 680 Mb/s allows. Because a word's half alternates with
+the row group, every row group takes at least one half-conflict stall
+whatever the half table, so 48 an iteration is the floor for this
+pipeline.
 
 7. Clocking and reset
 =====================

@@ -1,0 +1,164 @@
+=====================================
+Alcester-LDPC Design Review Findings
+=====================================
+
+1. Findings
+===========
+
+The plan was reviewed against the requirements before design work, by
+readings that each worked concrete cases through it: ordinary
+operation, limits, errors and mode changes, and the budgets. A second
+reading of the plan added R13 and R14. Every finding below shows a
+failing case. R1 to R11, R13 and R14 changed the design. R12 did not,
+for the reason given.
+
+The findings are listed in the following table. The last column names
+the testbench run (``+test=NAME``), assertion or flow run that covers
+each one.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - R1
+     - Reads of A, B and C issue, and the stall for D rises. The SRAM
+       drives unknown data after a cycle with its enable low, so the
+       capture register must take C while the frozen next stage still
+       holds B, and B is lost. The lane sees A, C, C, D.
+     - High
+     - The bank enables drop first, and every other front-end register
+       freezes one edge later. The capture register loads only after an
+       issued read (specification 5.1).
+     - ``stalls`` and every decode, bit-exact; Murphi pipeline model
+   * - R2
+     - The back end writes edge j while the front end reads edge j+14,
+       so a shared coefficient and shift broadcast gives the write the
+       wrong word, rotation and coefficient. Each stall changes the
+       offset.
+     - High
+     - The back end has its own schedule pointer (specification 5.2).
+     - Every decode, bit-exact; assertion that each posterior write goes
+       to the word its edge was read from
+   * - R3
+     - A stall raised by group g+1 freezes group g's tail in the front
+       end, so g's back end cannot start. A read that waits on a write
+       of that group never clears. The variable-message ping-pong also
+       had no spare cycle.
+     - High
+     - The back end starts from a token that travels with the front end.
+       The model refuses column orders in which a read waits on a group
+       still in the front end, and places the nine columns absent from
+       the previous layer first. Each group's messages are read in the
+       27 cycles after its last write.
+     - Murphi pipeline model (deadlock, order); assertions on
+       variable-message access and a turnaround of at most 12 cycles
+   * - R4
+     - At early convergence about 38 edges of the next iteration are in
+       flight behind closed clock gates and reach the next codeword.
+       During reset the gates stay closed, so the synchronous reset never
+       reaches those registers, and an unknown write enable fills a bank
+       with unknowns.
+     - High
+     - Every slot start clears valid bits, tokens and the scoreboard.
+       While the reset tree is asserted, every clock-gate enable is
+       forced on and every SRAM enable is held low.
+     - ``convergence`` (early convergence, then a full decode);
+       ``reset``; four-state simulation after reset
+   * - R5
+     - tready was held low only on a last beat, so the next codeword's
+       first beat overwrote input-buffer word 0 before the converter
+       read it, and a configuration packet accepted then changed the
+       codeword being decoded.
+     - High
+     - tready stays low from a last beat until the converter has read
+       the buffer's last word. Budget and table are latched at each
+       codeword's first beat and travel with it.
+     - ``config``, ``workload``
+   * - R6
+     - With whole columns per half, at least 40 half-conflict stalls an
+       iteration remain, and loading and unloading cost 432 cycles, so
+       the 8,585-cycle slot of the throughput limit had about 110 cycles
+       to spare.
+     - Medium
+     - The half is set per word, so consecutive row groups mirror each
+       other's split, and the model computes S(B) cycle by cycle.
+     - ``workload`` (``FIGURE throughput_mbps``); the model's D(B)
+   * - R7
+     - The last write of iteration i and the first write of iteration
+       i+1 fall in consecutive cycles, before the convergence flag of
+       iteration i is registered, so a converged codeword could leave
+       with part of another iteration.
+     - Medium
+     - Each iteration's first write follows the registered flag, and the
+       work in flight is discarded at convergence (specification 5.4).
+     - ``convergence`` (iteration 1, and exactly at the budget)
+   * - R8
+     - With scan_en cased to 1 on the clock gates, the flow times no edge
+       through them and repairs no chain hold, while sign-off times those
+       paths. Scan ports had no functional budget, and functional ports
+       none in the test modes.
+     - Medium
+     - The flow's SDC leaves scan_en and test_mode free. The sign-off
+       SDCs set them by mode, and every port has a budget in every mode.
+     - Sign-off timing in func, shift and capture; the early run in CI
+   * - R9
+     - With a pipelined reset tree, tready falls some edges after rst_n,
+       and beats offered in between are accepted and lost. Gating tready
+       from rst_n directly leaves too little time for a port-to-port path.
+     - Medium
+     - Reset entry and release are defined at the tree's leaf, with both
+       latencies in cycles (interface section 5).
+     - ``reset`` (latencies at the ports, transfer in the first cycle
+       after release)
+   * - R10
+     - An early SRAM clock branch large enough at the slow corner leaves
+       hold at the fast corner about 4 ps short, and one large enough at
+       the fast corner breaks the 80 ps skew.
+     - Medium
+     - SRAM clock pins are on the register tree. Hold cells on SRAM
+       inputs, at most two each, are counted in the size.
+     - Hold at the fast corner in sign-off; the skew script over every
+       sink
+   * - R11
+     - Upright banks leave a 48 um band beneath them, which holds about
+       40% of the logic at 65% density, and the lanes are most of it.
+     - Medium
+     - The region beneath the banks is sized from the per-unit areas of
+       the first synthesis. Banks may turn R90 in facing pairs along the
+       north edge.
+     - First placement's density and congestion; CI floorplan check
+   * - R12
+     - The locked limits carry neither the 50,000-cell estimate (the cell
+       limit is 100,000) nor the 80 ps skew.
+     - Low
+     - Not adopted. The cell limit is a ceiling, and the estimate is
+       tracked by the project's own count at each synthesis and
+       placement. Skew is measured by the project's own script over every
+       sink, SRAM clock pins included.
+     - Cell count per unit at synthesis; skew script
+   * - R13
+     - A posterior ties between symbols 1 and 2. In the permuted domain
+       a row with coefficient 1 takes symbol 1 and a row with
+       coefficient 4 takes symbol 2, so both row syndromes can be zero
+       for different values of one symbol. Convergence is declared on a
+       word that is not a codeword and the remaining iterations are lost.
+     - High
+     - The hard decision used for the row syndrome, the change test and
+       the output is taken in natural order before permutation, with ties
+       to the lower symbol (specification 3.3 and 3.5).
+     - ``tie``, bit-exact; the model's self-test
+   * - R14
+     - After a reset in mid-codeword the host sends the rest of the
+       codeword with tlast. Counting beats joins them to the next
+       codeword and misframes every later one. Ending at tlast decodes a
+       short codeword from stale buffer contents.
+     - High
+     - A codeword is valid only with tlast exactly on its 216th beat.
+       Other framings are discarded through the next tlast, start no
+       slot and are counted in the next status beat (interface 2.1).
+     - ``framing`` (too few, too many, and a codeword cut by a reset)
