@@ -62,8 +62,11 @@ No tlast on beat 216                   Discarded, together with every
 =====================================  ======================================
 
 After a reset in mid-codeword, the beats that the host still sends
-with the old codeword's tlast form a short codeword, which is
-discarded, and framing starts afresh with the beat after that tlast.
+with the old codeword's tlast are framed as a new codeword. They are
+fewer than 216 and discarded whenever at least one beat of the old
+codeword was transferred before the reset, and framing starts afresh
+with the beat after that tlast. An overlong codeword counts as one
+discard, at its 216th beat.
 
 2.2 Configuration packet
 ------------------------
@@ -128,8 +131,10 @@ Bits       Field
 [15:12]    Reserved, 0
 [23:16]    Number of failing checks, 0 to 192
 [31:24]    Reserved, 0
-[39:32]    Codewords discarded for framing since the previous status beat,
-           saturating at 255
+[39:32]    Codewords discarded for framing, saturating at 255. The count
+           is taken into the status word, and cleared, in the third cycle
+           of the slot's unload phase (or of its wait); a discard closed
+           from that cycle on is reported in the next status beat
 [47:40]    Reserved, 0
 [63:48]    Slot count since reset, modulo 65,536 (0 for the first codeword)
 =========  ===============================================================
@@ -138,9 +143,10 @@ The first output beat of a codeword is valid L(B) cycles after the
 cycle in which its last input beat is transferred (section 6 of the
 specification). The beats that follow leave one a cycle while
 m_axis_tready is 1. The fixed latency holds as long as the host accepts
-all 73 beats of each codeword within one slot. If the previous
-codeword's beats are still waiting when a slot's unload phase is due,
-the unload waits, the slot ends later by the length of the wait, and
+all 73 beats of each codeword within one slot. If a beat of the previous
+codeword has not been transferred by the start of the cycle in which a
+slot's unload phase is due, the unload waits, the slot ends later by
+the length of the wait, and
 the first beat of that codeword leaves L(B) plus the wait after its
 last input beat. The later slots move by the same amount, which the
 s_axis_tready hold-off on the next last beat absorbs.

@@ -1,0 +1,47 @@
+# ----------------------------------------------------------------------------
+# alcester_ldpc.toml : sign-off configuration of the decoder macro
+# ----------------------------------------------------------------------------
+
+include = "signoff/alcester_ldpc.limits.toml"
+design  = "design.json"
+
+[files]
+synth = "build/alcester_ldpc/1_synth.v"
+odb   = "build/alcester_ldpc/6_final.odb"
+gds   = "build/alcester_ldpc/6_final.gds"
+
+# ---------------------------------------------------------------- modes
+[[mode]]
+name = "func"
+sdc  = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/shift.sdc"]
+
+[[mode]]
+name = "capture"
+sdc  = ["constraints/capture.sdc"]
+
+# ---------------------------------------------------------------- memories
+[[macro]]
+name = "fakeram_256x128"
+
+[[macro]]
+name = "fakeram_256x64"
+
+# The kit ships only empty stubs for these two, so the models are the project's.
+[[macro]]
+name  = "fakeram7_64x256"
+model = ["tb/models/fakeram7_64x256.sv"]
+
+[[macro]]
+name  = "fakeram7_128x64"
+model = ["tb/models/fakeram7_128x64.sv"]
+
+# ---------------------------------------------------------------- scan
+[[inserted]]
+hold   = { scan_en = 0, test_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped in at placement and the chains are stitched by location after it"
