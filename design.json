@@ -26,21 +26,68 @@
     "rtl/alcester_ldpc.sv"
   ],
   "inc": [],
-  "clocks": [{"port": "clk", "period_ns": 0.888, "target_ns": 0.888}],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 0.888,
+      "target_ns": 0.888
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
   "bench": {
     "top": "alcester_ldpc_tb",
-    "files": ["tb/alcester_ldpc_tb.sv"],
-    "inc": ["tests/cases"],
-    "data": ["tests/cases/*.hex"],
+    "files": [
+      "tb/alcester_ldpc_tb.sv"
+    ],
+    "inc": [
+      "tests/cases"
+    ],
+    "data": [
+      "tests/cases/*.hex"
+    ],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=stalls",
+      "+test=convergence",
+      "+test=config",
+      "+test=budgets",
+      "+test=backpressure",
+      "+test=framing",
+      "+test=reset",
+      "+test=tie",
+      "+test=testmode",
+      "+test=mixed +seed=1",
+      "+test=mixed +seed=2"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "model/decoder.py",
-  "macros": ["fakeram_256x128", "fakeram7_64x256", "fakeram_256x64", "fakeram7_128x64"],
+  "macros": [
+    "fakeram_256x128",
+    "fakeram7_64x256",
+    "fakeram_256x64",
+    "fakeram7_128x64"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/flow.mk", "sdc": ["constraints/func.sdc"]},
-  "goal": {"figure": "bench_throughput_mbps", "claimed": null},
-  "lineage": {"kind": "own", "documents": ["High-Performance and Energy-Efficient Decoder Design for Non-Binary LDPC Codes"]}
+  "flow": {
+    "config": "flow/flow.mk",
+    "sdc": [
+      "constraints/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_throughput_mbps",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": [
+      "High-Performance and Energy-Efficient Decoder Design for Non-Binary LDPC Codes"
+    ]
+  }
 }

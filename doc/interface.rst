@@ -105,7 +105,15 @@ It is low in these cases:
   ends, that is, until the previous slot has at most two cycles left;
 * from the transfer of a valid codeword's last beat until the
   input_converter has read the last word of that codeword from the
-  input buffer, which is slot cycle 242 of its slot.
+  input buffer in slot cycle 242, so tready is high again from slot
+  cycle 243 (245 cycles after the last beat);
+* for one cycle after each codeword beat 8k (k = 1 to 26) that carries
+  no tlast, because eight 72-bit beats fill nine words of the
+  single-port input buffer and the ninth word is written in that cycle.
+
+With the previous slot's timing, the closing beat of a codeword is
+accepted at the earliest four cycles before the first output beat of
+the previous codeword.
 
 A configuration packet offered while tready is low waits like any beat.
 
