@@ -459,7 +459,20 @@ registers have none. While the tree is asserted, every clock-gate
 enable is forced on and every SRAM enable is held low. In test_mode,
 reset_sync is bypassed so that the reset is controlled from rst_n.
 
-8. Floorplan
+8. Size
+=======
+
+The lane count is 4. The posterior memory holds only the 4-lane
+layout: 3 lanes would need 576 words of three symbols, against the 512
+words of the two halves. The first synthesis of the complete RTL
+(run ``1_synth.8764ad9a58f022fa``) counted 67,153 cells and 8,930 um2
+of standard cells at 4 lanes, against a first estimate of 50,000 cells
+and 7,250 um2. The planned size is therefore corrected to 67,000
+cells. The lanes and message generators are 37,256 of those cells,
+and the input converter and output stage another 17,668. The
+per-unit counts are recorded in ``runs/first_synthesis.rst``.
+
+9. Floorplan
 ============
 
 The core is sized at 53% utilization, standard-cell plus macro area

@@ -1,0 +1,211 @@
+=====================================
+Alcester-LDPC Floorplan
+=====================================
+
+1. Design
+=========
+
+The decoder is one flat macro in which data flows from west to east.
+Soft reads enter on the west edge into the input buffer in the
+north-west corner. The four posterior banks and the check-state SRAM
+stand along the north edge, with the check lanes beneath them. The two
+variable-message SRAMs continue the north row and face the lanes' back
+ends, and the output stage sends hard decisions out of the east edge
+from the output buffer in the south-east corner. Clock, reset and scan
+pins are in the middle of the south edge.
+
+Every figure in this document comes from the flow's runs on the full
+RTL, named by the stamp of the stage that made them:
+``1_synth.69579b1e92407bab``, ``2_floorplan.e570fdc4933f1b57`` and
+``3_place.0d91e7199b362a50``. The SRAM timing views are typical only, so
+timing figures that involve them are estimates.
+
+2. Core
+=======
+
+The core is sized at 53% utilization, standard-cell plus macro area
+over core area at the floorplan, with a 2:1 aspect and the long side
+east-west. The height is rounded up to whole row pairs (0.54 um) and
+the width to whole sites (0.054 um), so the utilization falls just
+under the target. The die adds a margin of 2.16 um (eight rows) on
+every side for the pins.
+
+The sizes are derived in the following table.
+
+================================  =====================
+Quantity                          Value
+================================  =====================
+Standard-cell area at floorplan   9,010.1 um2
+Macro area                        11,198.0 um2
+Core area at 53%                  38,128 um2
+Core                              275.832 x 138.240 um
+Die                               280.152 x 142.560 um
+Utilization at the floorplan      53.00%
+================================  =====================
+
+The standard-cell area is that of the synthesized netlist, before the
+scan swap adds 0.073 um2 to each of its 11,265 flops and before
+placement adds buffers.
+
+3. Macros
+=========
+
+3.1 Placement
+-------------
+
+Every SRAM has its signal pins on the left edge in R0, on M4. An SRAM
+in MY has them on the right. Facing pairs share one channel, and SRAMs
+that stand back to back are 1.08 um apart. Every macro is flush with
+the core edge behind it, because a short row between a macro and the
+edge would get no tap. The macros are found by master and instance
+name and are placed by ``flow/macros.tcl``.
+
+The macros are listed from west to east in the following table. The
+location is the lower-left corner in die coordinates.
+
+=====================  ================  =================  ======  ==========
+Instance               Macro             Location (um)      Orient  Pins face
+=====================  ================  =================  ======  ==========
+input_buffer           fakeram_256x64    2.160, 98.400      MY      East
+posterior_bank0        fakeram_256x128   40.210, 56.400     MY      East
+posterior_bank2        fakeram_256x128   78.260, 56.400     R0      West
+posterior_bank1        fakeram_256x128   96.060, 56.400     MY      East
+posterior_bank3        fakeram_256x128   134.110, 56.400    R0      West
+check_state            fakeram_256x128   151.910, 56.400    MY      East
+variable_message0      fakeram7_64x256   189.960, 93.600    R0      West
+variable_message1      fakeram7_64x256   244.742, 93.600    R0      West
+output_buffer          fakeram7_128x64   261.272, 2.160     R0      West
+=====================  ================  =================  ======  ==========
+
+Channel A holds banks 0 and 2 (symbol positions 0 and 1 of both
+halves) and channel B holds banks 1 and 3 (positions 2 and 3), so the
+half select happens at the capture registers, and the read and write
+rotators sit where the channels open onto the lanes. Channel C joins
+the check-state pins and variable_message0, and channel D holds the
+pins of variable_message1.
+
+3.2 Channels
+------------
+
+The width left over by the north row is shared equally by the five
+gaps that hold pins: the stream channel east of the input buffer and
+channels A to D. Each is 21.330 um wide, which gives about 440 M5 and
+330 M7 tracks for the 534 signal pins of a bank pair.
+
+3.3 Upright banks
+-----------------
+
+The banks stand upright. The band beneath them is 54.24 um tall and,
+from the west edge to the check-state SRAM, 166.5 um wide, with 8,800
+um2 of rows. At 65% local density it holds 5,720 um2 of cells, against
+5,660 um2 for the four check lanes, the four message generators, the
+posterior capture registers and both rotators at the first synthesis.
+The output stage, hazard control and slot controller take the 9,300
+um2 of rows beneath the variable-message SRAMs. The banks could be
+turned R90 in facing pairs along the north edge, but five 84 um wide
+SRAMs do not fit in one row beside the input buffer, and R90 would put
+the M4 pins on a horizontal edge, which M4 cannot leave in its
+preferred direction. The placed densities in section 6 confirm the
+choice.
+
+3.4 Keep-outs
+-------------
+
+The keep-outs are listed in the following table.
+
+===========================  ==================================================
+Keep-out                     Rule
+===========================  ==================================================
+Row halo                     Rows stop 2.0 um from every macro
+Channel blockage             At most 30% cell density in the five channels
+Channel blockage, legalizer  Made soft after global placement
+===========================  ==================================================
+
+The channel blockage keeps most of each channel for the pin escapes and
+the hold buffers that the SRAM inputs will need. The legalizer treats a
+partial blockage as a hard one and then took over ten minutes, so the
+blockages are made soft once global placement has spread the cells.
+
+4. Pins
+=======
+
+The ports are placed by side on the tracks of the layer named in the
+following table, at least two tracks apart.
+
+=====  ==================================================  =====  ================
+Side   Ports                                               Layer  Span (um)
+=====  ==================================================  =====  ================
+West   s_axis_tdata, tuser, tlast, tvalid, tready          M4     34.40 to 94.40
+East   m_axis_tdata, tuser, tlast, tvalid, tready          M4     27.76 to 89.60
+South  clk, rst_n, test_mode, scan_en, scan_in, scan_out   M5     125.08 to 155.08
+=====  ==================================================  =====  ================
+
+The west span ends 4 um below the input buffer, the east span lies
+between the output buffer and variable_message1, and the south span is
+30 um wide at the middle of the edge.
+
+5. Power Grid
+=============
+
+VDD and VSS run from M1 rails to M9 straps, which are the block's
+supply pins. Signals are routed on M2 to M7, so the straps above M7
+take no signal tracks. Over each SRAM, M5 straps cross the macro's M4
+supply stripes and land on the M8 straps above. All supply pins are
+joined by global connection, and the flow checks every instance.
+
+The grid is listed in the following table.
+
+=====  ==========================  =====  =======  =====  ======
+Layer  Use                         Width  Spacing  Pitch  Offset
+=====  ==========================  =====  =======  =====  ======
+M1     Rails, every row            0.018  n/a      0.54   0
+M2     Rails, every row            0.018  n/a      0.54   0
+M5     Core straps                 0.120  0.072    10.8   2.7
+M5     Straps over each SRAM       0.120  0.072    5.4    1.35
+M8     Straps                      0.800  0.400    21.6   5.4
+M9     Straps and supply pins      1.600  0.800    21.6   5.4
+=====  ==========================  =====  =======  =====  ======
+
+Dimensions are in um. The rails reach the M5 straps through stacked
+vias on M2 to M5, and the M5 straps reach M8 through stacks on M5 to
+M8. The M8 to M9 vias use a cut pitch of 0.114 um.
+
+6. Placement
+============
+
+Placement swaps every DFFHQNx1 for SDFHx1, with SE on scan_en and SI
+on the flop's own D net until the chains are stitched, so that the
+flop captures D whichever way scan_en points. It then runs
+timing-driven global placement at a target density of 0.60 with one
+site of padding on each side, repair_design, setup repair and detailed
+placement. Timing is taken at the slow corner with ideal clocks, the
+sign-off derates and uncertainty, and the clock gates in the paths.
+
+The results of run ``3_place.0d91e7199b362a50`` are listed in the
+following table.
+
+========================================  ==========================
+Figure                                    Value
+========================================  ==========================
+Setup WNS, func mode                      +6.3 ps
+Setup TNS, func mode                      0 ps
+Setup WNS before setup repair             -69.9 ps
+Standard cells                            73,434
+Standard-cell area                        10,418 um2
+Utilization, cells and macros             56.7%
+Scan flops (SDFHx1)                       11,265
+SLVT share of cells                       0.1%
+Density beneath the banks                 51%
+Density beneath the VM SRAMs              49%
+Density in channels A and B               14%
+Run time: synthesis, floorplan, place     2.5, 1.0, 4.6 min
+========================================  ==========================
+
+The worst path runs from s_axis_tuser, 355 ps after the clock, through
+nine levels of framing logic to a bit of the discarded-codeword count.
+Setup repair closed the remaining 20 failing endpoints with 72 swaps to
+SLVT and 10 upsizes.
+
+Clock tree, hold repair, routing, congestion and IR drop are not run
+at this stage. The SRAMs have only a typical view, so every path
+through them is an estimate.

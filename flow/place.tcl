@@ -1,0 +1,45 @@
+# ----------------------------------------------------------------------------
+# place.tcl : scan swap, global and detailed placement
+# ----------------------------------------------------------------------------
+
+source flow/setup.tcl
+read_libraries
+read_db $build/2_floorplan.odb
+read_constraints constraints/flow.sdc
+apply_dont_use
+set_parasitics
+
+# ============================================================== scan swap
+source flow/scan_swap.tcl
+global_connect
+
+# ============================================================== global placement
+set_routing_layers -signal M2-M7 -clock M2-M7
+global_placement -timing_driven -density 0.60 -pad_left 1 -pad_right 1
+
+# ============================================================== repair
+estimate_parasitics -placement
+repair_design
+report_checks -path_delay max -format end -group_path_count 20 > $reports/3_place_before_repair.txt
+repair_timing -setup -skip_last_gasp -max_utilization 70
+
+# ============================================================== detailed placement
+# The legalizer treats partial blockages as hard, so the channel blockages
+# are made soft once global placement has spread the cells.
+foreach blockage [[ord::get_db_block] getBlockages] {
+    $blockage setSoft
+}
+detailed_placement
+optimize_mirroring
+check_placement
+global_connect
+
+# ============================================================== checks and reports
+estimate_parasitics -placement
+source flow/report.tcl
+check_macros
+check_supplies
+check_power_grid -net VDD
+check_power_grid -net VSS
+
+write_db $build/3_place.odb

@@ -1,0 +1,39 @@
+# ----------------------------------------------------------------------------
+# scan_swap.tcl : DFFHQNx1 to SDFHx1 with the scan enable
+# ----------------------------------------------------------------------------
+
+set block        [ord::get_db_block]
+set scan_master  [[ord::get_db] findMaster SDFHx1_ASAP7_75t_R]
+set scan_port    [$block findBTerm scan_en]
+if {$scan_master eq "NULL" || $scan_port eq "NULL"} {
+    fail "scan swap needs SDFHx1_ASAP7_75t_R and the scan_en port"
+}
+set scan_enable  [$scan_port getNet]
+
+# SI shares the D net until the chains are stitched, so that every flop
+# captures the same value whichever way scan_en points.
+set swapped 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "DFFHQNx1_ASAP7_75t_R"} {
+        continue
+    }
+    set name [$inst getName]
+    set data  [[$inst findITerm D] getNet]
+    set clock [[$inst findITerm CLK] getNet]
+    set out   [[$inst findITerm QN] getNet]
+    odb::dbInst_destroy $inst
+
+    set flop [odb::dbInst_create $block $scan_master $name]
+    [$flop findITerm D]   connect $data
+    [$flop findITerm SI]  connect $data
+    [$flop findITerm SE]  connect $scan_enable
+    [$flop findITerm CLK] connect $clock
+    if {$out ne "NULL"} {
+        [$flop findITerm QN] connect $out
+    }
+    incr swapped
+}
+puts "scan swap: $swapped flops now SDFHx1_ASAP7_75t_R"
+if {$swapped == 0} {
+    fail "scan swap found no DFFHQNx1_ASAP7_75t_R"
+}
