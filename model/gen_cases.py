@@ -22,15 +22,20 @@ RULE = "-" * 76
 # ---------------------------------------------------------------- alternate tables
 # Table 1 grades the reads more finely. Table 2 trusts only a unanimous read and
 # gives every other pattern reliability 0, which erases the bit and makes ties common.
+# Table 3 uses small uneven steps, so that row minima often differ by one or two and
+# the old state's two-deviation column is exercised. Table 4 gives every read
+# reliability 15, which drives V - mu past 63 under heavy noise.
 ALTERNATE_TABLES = {
     1: [0x0C, 0x06, 0x03, 0x16, 0x03, 0x13, 0x16, 0x1C],
     2: [0x0F, 0x00, 0x00, 0x10, 0x00, 0x10, 0x10, 0x1F],
+    3: [0x0E, 0x02, 0x01, 0x11, 0x01, 0x12, 0x13, 0x1E],
+    4: [0x0F, 0x0F, 0x0F, 0x1F, 0x0F, 0x1F, 0x1F, 0x1F],
 }
 
 
 class Case:
     def __init__(self, name, purpose, info_seed, sigma=None, noise_seed=None, read_sigma=0.1,
-                 converge_at=None, fails=False, tie=False):
+                 converge_at=None, fails=False, tie=False, sensitive_at=None):
         self.name = name
         self.purpose = purpose
         self.info_seed = info_seed
@@ -40,6 +45,7 @@ class Case:
         self.converge_at = converge_at
         self.fails = fails
         self.tie = tie
+        self.sensitive_at = sensitive_at
 
 
 CASES = [
@@ -60,6 +66,11 @@ CASES = [
     Case("cw09", "tie of symbols 1 and 2 under a reversing coefficient, converges in "
          "iteration 5 to the sent codeword", 116, sigma=0.42, noise_seed=116, converge_at=5,
          tie=True),
+    Case("cw10", "heavy noise, does not converge at B = 8, saturates V'' under t4", 1002,
+         sigma=0.55, noise_seed=1002, read_sigma=0.15, fails=True),
+    Case("cw11", "every read pattern under heavy noise, any one-bit change of the reset "
+         "table changes the output at B = 6", 1100, sigma=0.5, noise_seed=1100, read_sigma=0.5,
+         fails=True, sensitive_at=6),
 ]
 WORKLOAD = ["cw04", "cw07", "cw06", "cw08", "cw03"]
 
@@ -128,6 +139,19 @@ def check_expectation(case, run):
                                  % (case.name, result.failing))
             if case.tie and result.converged and result.decisions != run.codeword:
                 raise ValueError("%s: converged away from the sent codeword" % case.name)
+
+
+def insensitive_table_bits(run, decoding, budget):
+    expected = run.results[0][budget].output_beats()
+    missed = []
+    for bit in range(40):
+        table = list(decoder.RESET_TABLE)
+        table[bit // 5] ^= 1 << (bit % 5)
+        posteriors = channel.posteriors(run.patterns, table)
+        result = decoding.decode_budgets(posteriors, [budget])[budget]
+        if result.output_beats() == expected:
+            missed.append(bit)
+    return missed
 
 
 # ---------------------------------------------------------------- file writers
@@ -250,6 +274,11 @@ def main():
     for case in CASES:
         run = CaseRun(case, coder, decoding)
         check_expectation(case, run)
+        if case.sensitive_at is not None:
+            missed = insensitive_table_bits(run, decoding, case.sensitive_at)
+            if missed:
+                raise ValueError("%s: table bits %s leave the output at B = %d unchanged"
+                                 % (case.name, missed, case.sensitive_at))
         runs[case.name] = run
         summary = " ".join("%d%s" % (run.results[0][b].iterations,
                                      "c" if run.results[0][b].converged else "") for b in BUDGETS)
