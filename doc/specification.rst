@@ -464,13 +464,18 @@ reset_sync is bypassed so that the reset is controlled from rst_n.
 
 The lane count is 4. The posterior memory holds only the 4-lane
 layout: 3 lanes would need 576 words of three symbols, against the 512
-words of the two halves. The first synthesis of the complete RTL
-(run ``1_synth.8764ad9a58f022fa``) counted 67,153 cells and 8,930 um2
-of standard cells at 4 lanes, against a first estimate of 50,000 cells
-and 7,250 um2. The planned size is therefore corrected to 67,000
-cells. The lanes and message generators are 37,256 of those cells,
-and the input converter and output stage another 17,668. The
-per-unit counts are recorded in ``runs/first_synthesis.rst``.
+words of the two halves.
+
+The synthesis of the complete RTL counts 79,458 cells and 9,638 um2 of
+standard cells at 4 lanes, against a first estimate of 50,000 cells
+and 7,250 um2. The planned size is therefore corrected to 80,000
+cells. The lanes and message generators are 42,984 of those cells, the
+input converter and output stage another 22,731, and 11,266 cells are
+the inverters on flop outputs, because every ASAP7 scan flop has only
+a QN output. An earlier count of 67,153 cells came from a netlist in
+which synthesis had dropped every inversion, and is void
+(``runs/synth_no_inverters.rst``). The per-unit counts are recorded
+in ``runs/first_synthesis.rst``.
 
 9. Floorplan
 ============

@@ -58,11 +58,18 @@ close $constr
 set abc_script "+strash;&get,-n;&fraig,-x;&put;scorr;dc2;dretime;strash;dch,-f;map,-D,600;topo"
 set abc_args [list -D 600 -script $abc_script -constr $build/abc.constr \
     -dont_use *xp*_ASAP7* -dont_use *x1p*_ASAP7* -dont_use FAx1_* -dont_use HA*]
-foreach file $logic_libs {
-    lappend abc_args -liberty $file
-}
+# ABC is given the logic libraries as one merged file. With several files
+# it builds a merged library in which it finds no inverter, and then drops
+# every inversion at a mapped output without an error.
+set merged_lib $build/abc_logic.lib
+exec python3 flow/merge_liberty.py $merged_lib {*}$logic_libs
+lappend abc_args -liberty $merged_lib
 abc {*}$abc_args
 opt_clean
+
+# A mapped netlist of this size always holds inverters, so none at all means
+# that ABC lost its inverter again.
+select -assert-min 100 t:INVx*
 
 # ============================================================== unit counts
 set stat_args {}
