@@ -7,7 +7,7 @@ PYTHON  ?= python3
 CONFIG  := signoff/alcester_ldpc.toml
 CORES   ?= 8
 
-.PHONY: all tables cases model-test bench mutants coverage early signoff check-floorplan ci clean-signoff
+.PHONY: all tables cases model-test bench mutants coverage early signoff ci
 
 all: bench
 
@@ -26,13 +26,13 @@ bench:
 	signoff run $(CONFIG) --only lock,design,bench --out build/signoff/bench -j $(CORES)
 
 mutants:
-	signoff run $(CONFIG) --only lock,design,bench,mutants --out build/signoff/mutants -j $(CORES)
+	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/mutants -j $(CORES)
 
 coverage:
 	signoff run $(CONFIG) --only coverage --out build/signoff/coverage -j $(CORES)
 
 # ---------------------------------------------------------------- flow
--include flow/flow.mk
+include flow/flow.mk
 -include murphi/model.mk
 
 early: place
@@ -41,3 +41,16 @@ early: place
 # ---------------------------------------------------------------- sign-off
 signoff:
 	signoff run $(CONFIG) -j $(CORES)
+
+# ---------------------------------------------------------------- continuous integration
+CI_STEPS := model-test mutants place early check-floorplan
+
+ci:
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	  echo "=== $$step"; \
+	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); echo "=== $$step: pass"; \
+	  else failed=$$((failed + 1)); echo "=== $$step: FAIL"; fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
