@@ -56,7 +56,7 @@ module alcester_ldpc (
 
   logic        close_allowed;
   logic        load_read_done;
-  logic        discard_clear;
+  logic        discard_capture;
   logic        codeword_done;
   logic [2:0]  codeword_budget;
   logic [39:0] codeword_table;
@@ -76,7 +76,7 @@ module alcester_ldpc (
     .s_axis_tready     (s_axis_tready),
     .close_allowed     (close_allowed),
     .load_read_done    (load_read_done),
-    .discard_clear     (discard_clear),
+    .discard_clear     (discard_capture),
     .codeword_done     (codeword_done),
     .codeword_budget   (codeword_budget),
     .codeword_table    (codeword_table),
@@ -161,6 +161,7 @@ module alcester_ldpc (
     .decode_start    (decode_start),
     .decode_enable   (decode_enable),
     .unload_start    (unload_start),
+    .discard_capture (discard_capture),
     .slot_last       (slot_last),
     .iterations      (iterations),
     .converged       (converged),
@@ -225,7 +226,7 @@ module alcester_ldpc (
     .budget            (budget),
     .slot_number       (slot_number),
     .discard_count     (discard_count),
-    .discard_clear     (discard_clear),
+    .discard_capture   (discard_capture),
     .output_busy       (output_busy),
     .unload_read       (unload_read),
     .unload_address    (unload_address),

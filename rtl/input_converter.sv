@@ -74,8 +74,6 @@ module input_converter
   logic       data_valid;
   logic       data_last;
   logic       column_ready;
-  logic [1:0] column_offset;
-  logic       column_flip;
 
   assign column_end = reading && (read_address == COLUMN_END_WORD[read_column]);
 
@@ -99,18 +97,43 @@ module input_converter
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      data_valid    <= 1'b0;
-      data_last     <= 1'b0;
-      column_ready  <= 1'b0;
-      column_offset <= '0;
-      column_flip   <= 1'b0;
+      data_valid   <= 1'b0;
+      data_last    <= 1'b0;
+      column_ready <= 1'b0;
     end else begin
-      data_valid    <= reading;
-      data_last     <= reading && (read_address == 8'd242);
-      column_ready  <= column_end;
-      column_offset <= COLUMN_OFFSET[read_column];
-      column_flip   <= HALF_FLIP[read_column];
+      data_valid   <= reading;
+      data_last    <= reading && (read_address == 8'd242);
+      column_ready <= column_end;
     end
+  end
+
+  // Each staging pair gets its own copy of the selects, which would
+  // otherwise drive more than 400 mux inputs each.
+  logic [5:0]      pair_ready;
+  logic [5:0][1:0] pair_offset;
+  logic [5:0]      pair_flip;
+
+  for (genvar k = 0; k < 6; k++) begin : pair_select
+    logic       ready_copy;
+    logic [1:0] offset_copy;
+    logic       flip_copy;
+
+    (* keep *)
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        ready_copy  <= 1'b0;
+        offset_copy <= '0;
+        flip_copy   <= 1'b0;
+      end else begin
+        ready_copy  <= column_end;
+        offset_copy <= COLUMN_OFFSET[read_column];
+        flip_copy   <= HALF_FLIP[read_column];
+      end
+    end
+
+    assign pair_ready[k]  = ready_copy;
+    assign pair_offset[k] = offset_copy;
+    assign pair_flip[k]   = flip_copy;
   end
 
   // ==========================================================================
@@ -142,7 +165,6 @@ module input_converter
   logic [63:0]  word;
   logic [415:0] window;
   logic [479:0] full_window;
-  logic [431:0] column_bits;
 
   assign word        = data_last ? last_word : buffer_read_data;
   assign full_window = {word, window};
@@ -151,14 +173,14 @@ module input_converter
     window <= full_window[479:64];
   end
 
-  always_comb begin
-    case (column_offset)
-      2'd0:    column_bits = full_window[0 +: 432];
-      2'd1:    column_bits = full_window[16 +: 432];
-      2'd2:    column_bits = full_window[32 +: 432];
-      default: column_bits = full_window[48 +: 432];
+  function automatic logic [8:0] raw_symbol(input logic [479:0] bits, input logic [1:0] offset, input int position);
+    case (offset)
+      2'd0:    return bits[position +: 9];
+      2'd1:    return bits[position + 16 +: 9];
+      2'd2:    return bits[position + 32 +: 9];
+      default: return bits[position + 48 +: 9];
     endcase
-  end
+  endfunction
 
   // ==========================================================================
   // Word staging
@@ -175,11 +197,11 @@ module input_converter
   always_comb begin
     for (int w = 0; w < 12; w++) begin
       for (int p = 0; p < 4; p++) begin
-        column_word[w][9 * p +: 9] = column_bits[9 * (w + 12 * p) +: 9];
+        column_word[w][9 * p +: 9] = raw_symbol(full_window, pair_offset[w / 2], 9 * (w + 12 * p));
       end
     end
     for (int k = 0; k < 6; k++) begin
-      if (column_flip) begin
+      if (pair_flip[k]) begin
         column_pairs[72 * k +: 72] = {column_word[2 * k], column_word[2 * k + 1]};
       end else begin
         column_pairs[72 * k +: 72] = {column_word[2 * k + 1], column_word[2 * k]};
@@ -188,10 +210,14 @@ module input_converter
   end
 
   always_ff @(posedge gated_clk) begin
-    if (column_ready) begin
-      staging <= column_pairs;
-    end else begin
-      staging <= {72'd0, staging[431:72]};
+    for (int k = 0; k < 6; k++) begin
+      if (pair_ready[k]) begin
+        staging[72 * k +: 72] <= column_pairs[72 * k +: 72];
+      end else if (k < 5) begin
+        staging[72 * k +: 72] <= staging[72 * (k + 1) +: 72];
+      end else begin
+        staging[72 * k +: 72] <= '0;
+      end
     end
   end
 

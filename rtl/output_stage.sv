@@ -17,7 +17,7 @@ module output_stage
   input  logic [3:0]   budget,
   input  logic [15:0]  slot_number,
   input  logic [7:0]   discard_count,
-  output logic         discard_clear,
+  input  logic         discard_capture,
   output logic         output_busy,
 
   output logic         unload_read,
@@ -388,12 +388,23 @@ module output_stage
   // Status word
   // ==========================================================================
 
+  // The captured count waits in its own register, because the previous
+  // status beat can still be queued when the count is taken.
+  logic [7:0]  captured_discards;
   logic [15:0] status_slot;
+  logic [7:0]  status_discards;
   logic [23:0] status_checks;
+
+  always_ff @(posedge clk) begin
+    if (discard_capture) begin
+      captured_discards <= discard_count;
+    end
+  end
 
   always_ff @(posedge unload_clk) begin
     if (count_step[2]) begin
-      status_slot   <= slot_number;
+      status_slot     <= slot_number;
+      status_discards <= captured_discards;
       status_checks <= {failing, 4'd0, budget, iterations, 2'd0, failing == 8'd0, converged};
     end
   end
@@ -440,25 +451,67 @@ module output_stage
   logic         merge;
   logic [1:0]   merge_offset;
   logic [191:0] pack;
+  logic [191:0] merged;
   logic [1:0]   words_ready;
   logic [6:0]   write_address;
+  logic         column_done;
+
+  assign column_done = decision_valid && (decision_step == 3'd5) && (decision_column < 6'd32);
 
   always_ff @(posedge clk) begin
     if (rst || unload_start) begin
       merge        <= 1'b0;
       merge_offset <= '0;
     end else begin
-      merge        <= decision_valid && (decision_step == 3'd5) && (decision_column < 6'd32);
+      merge        <= column_done;
       merge_offset <= decision_column[1:0];
     end
   end
 
+  // Each pack word gets its own copy of the merge selects to keep their
+  // fanout low.
+  logic [2:0]      word_merge;
+  logic [2:0][1:0] word_offset;
+
+  for (genvar q = 0; q < 3; q++) begin : pack_select
+    logic       merge_copy;
+    logic [1:0] offset_copy;
+
+    (* keep *)
+    always_ff @(posedge clk) begin
+      if (rst || unload_start) begin
+        merge_copy  <= 1'b0;
+        offset_copy <= '0;
+      end else begin
+        merge_copy  <= column_done;
+        offset_copy <= decision_column[1:0];
+      end
+    end
+
+    assign word_merge[q]  = merge_copy;
+    assign word_offset[q] = offset_copy;
+  end
+
+  logic [191:0] placed_column [0:2];
+  logic [191:0] next_words;
+
+  assign next_words = {64'd0, pack[191:64]};
+
+  always_comb begin
+    for (int q = 0; q < 3; q++) begin
+      placed_column[q]     = {48'd0, column_symbols} << {word_offset[q], 4'd0};
+      merged[64 * q +: 64] = placed_column[q][64 * q +: 64]
+                             | ((word_offset[q] == 2'd0) ? 64'd0 : pack[64 * q +: 64]);
+    end
+  end
+
   always_ff @(posedge unload_clk) begin
-    if (merge) begin
-      pack <= ({48'd0, column_symbols} << {merge_offset, 4'd0})
-              | ((merge_offset == 2'd0) ? 192'd0 : pack);
-    end else if (words_ready != 2'd0) begin
-      pack <= {64'd0, pack[191:64]};
+    for (int q = 0; q < 3; q++) begin
+      if (word_merge[q]) begin
+        pack[64 * q +: 64] <= merged[64 * q +: 64];
+      end else if (words_ready != 2'd0) begin
+        pack[64 * q +: 64] <= next_words[64 * q +: 64];
+      end
     end
   end
 
@@ -492,23 +545,23 @@ module output_stage
 
   // Three entries cover the read latency of the buffer, so a read is issued
   // without looking at m_axis_tready and the beats still leave one a cycle.
+  // The entries form a ring, so m_axis_tready only moves the read pointer.
   logic        inflight;
   logic        inflight_status;
   logic [1:0]  count;
-  logic [1:0]  count_after_pop;
+  logic [1:0]  write_pointer;
+  logic [1:0]  read_pointer;
   logic        pop;
   logic [64:0] entry [0:2];
   logic [64:0] incoming;
+  logic [64:0] head;
 
   assign issue = sending && (issue_count != 7'd73) && ({1'b0, count} + {2'd0, inflight} < 3'd3);
+  assign head  = entry[read_pointer];
   assign pop   = (count != 2'd0) && m_axis_tready;
 
-  // The discard count joins the status word as it enters the queue, and the
-  // count restarts in the same cycle.
-  assign discard_clear   = inflight_status;
-  assign count_after_pop = count - {1'b0, pop};
-  assign incoming        = inflight_status ? {1'b1, status_slot, 8'd0, discard_count, 8'd0, status_checks}
-                                           : {1'b0, buffer_read_data};
+  assign incoming = inflight_status ? {1'b1, status_slot, 8'd0, status_discards, 8'd0, status_checks}
+                                   : {1'b0, buffer_read_data};
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -517,10 +570,18 @@ module output_stage
       inflight        <= 1'b0;
       inflight_status <= 1'b0;
       count           <= '0;
+      write_pointer   <= '0;
+      read_pointer    <= '0;
     end else begin
       inflight        <= issue;
       inflight_status <= issue && (issue_count == 7'd72);
-      count           <= count_after_pop + {1'b0, inflight};
+      count           <= count - {1'b0, pop} + {1'b0, inflight};
+      if (inflight) begin
+        write_pointer <= (write_pointer == 2'd2) ? 2'd0 : write_pointer + 2'd1;
+      end
+      if (pop) begin
+        read_pointer <= (read_pointer == 2'd2) ? 2'd0 : read_pointer + 2'd1;
+      end
       if (slot_last) begin
         sending     <= 1'b1;
         issue_count <= '0;
@@ -528,7 +589,7 @@ module output_stage
         if (issue) begin
           issue_count <= issue_count + 7'd1;
         end
-        if (pop && entry[0][64]) begin
+        if (pop && head[64]) begin
           sending <= 1'b0;
         end
       end
@@ -537,17 +598,15 @@ module output_stage
 
   always_ff @(posedge send_clk) begin
     for (int i = 0; i < 3; i++) begin
-      if (inflight && (count_after_pop == 2'(i))) begin
+      if (inflight && (write_pointer == 2'(i))) begin
         entry[i] <= incoming;
-      end else if (pop) begin
-        entry[i] <= (i == 2) ? entry[2] : entry[i + 1];
       end
     end
   end
 
-  assign m_axis_tdata  = entry[0][63:0];
-  assign m_axis_tuser  = entry[0][64];
-  assign m_axis_tlast  = entry[0][64];
+  assign m_axis_tdata  = head[63:0];
+  assign m_axis_tuser  = head[64];
+  assign m_axis_tlast  = head[64];
   assign m_axis_tvalid = (count != 2'd0) && !rst;
   assign output_busy   = sending;
 
@@ -557,7 +616,7 @@ module output_stage
 
   always_ff @(posedge clk) begin
     if (!rst) begin
-      assert (!(slot_last && !status_ready))
+      assert (!(slot_last && (!status_ready || (words_ready != 2'd0))))
         else $error("unload ran past the end of its slot");
       assert (!(unload_start && sending))
         else $error("unload started while output beats were waiting");

@@ -23,6 +23,7 @@ module slot_controller
   output logic        decode_start,
   output logic        decode_enable,
   output logic        unload_start,
+  output logic        discard_capture,
   output logic        slot_last,
   output logic [3:0]  iterations,
   output logic        converged,
@@ -148,15 +149,32 @@ module slot_controller
   // Unload phase
   // ==========================================================================
 
+  logic       unload_arrives;
+  logic [2:0] due_step;
+
+  assign unload_arrives = active && (timer == decode_last) && !unload_due;
+
   always_ff @(posedge clk) begin
     if (rst || codeword_done) begin
       unload_due <= 1'b0;
-    end else if (active && (timer == decode_last) && !unload_due) begin
+    end else if (unload_arrives) begin
       unload_due <= 1'b1;
     end else if (!output_busy) begin
       unload_due <= 1'b0;
     end
   end
+
+  // The discard count is taken in the third cycle after the unload falls
+  // due, whether the unload starts then or waits.
+  always_ff @(posedge clk) begin
+    if (rst || codeword_done) begin
+      due_step <= '0;
+    end else begin
+      due_step <= {due_step[1:0], unload_arrives};
+    end
+  end
+
+  assign discard_capture = due_step[2];
 
   // Slot number of the codeword in its unload, counted from 0 after reset
   always_ff @(posedge clk) begin
