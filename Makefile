@@ -7,7 +7,7 @@ PYTHON  ?= python3
 CONFIG  := signoff/alcester_ldpc.toml
 CORES   ?= 8
 
-.PHONY: all tables cases model-test bench mutants coverage early signoff ci
+.PHONY: all tables cases model-test bench mutants coverage early signoff record ci
 
 all: bench
 
@@ -39,8 +39,19 @@ early: place
 	signoff run $(CONFIG) --early build/alcester_ldpc/3_place.odb --out build/signoff/early -j $(CORES)
 
 # ---------------------------------------------------------------- sign-off
-signoff:
-	signoff run $(CONFIG) -j $(CORES)
+include scripts/checks.mk
+
+# Every stage from synthesis to GDS, then the full sign-off run and the
+# project's own checks. A failing sign-off item does not stop the own
+# checks, and the target fails if either failed.
+signoff: flow
+	status=0; \
+	signoff run $(CONFIG) -j $(CORES) || status=1; \
+	$(MAKE) --no-print-directory own-checks || status=1; \
+	exit $$status
+
+record: flow
+	signoff run $(CONFIG) -j $(CORES) --record
 
 # ---------------------------------------------------------------- continuous integration
 CI_STEPS := model-test mutants place early check-floorplan

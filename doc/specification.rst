@@ -468,7 +468,7 @@ words of the two halves.
 
 The synthesis of the complete RTL counts 79,458 cells and 9,638 um2 of
 standard cells at 4 lanes, against a first estimate of 50,000 cells
-and 7,250 um2. The planned size is therefore corrected to 80,000
+and 7,250 um2. The planned size is therefore corrected to 80,000 standard
 cells. The lanes and message generators are 42,984 of those cells, the
 input converter and output stage another 22,731, and 11,266 cells are
 the inverters on flop outputs, because every ASAP7 scan flop has only

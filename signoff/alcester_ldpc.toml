@@ -4,6 +4,7 @@
 
 include = "signoff/alcester_ldpc.limits.toml"
 design  = "design.json"
+patience = 3
 
 [files]
 synth = "build/alcester_ldpc/1_synth.v"
@@ -45,3 +46,16 @@ hold   = { scan_en = 0, test_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped in at placement and the chains are stitched by location after it"
+
+# ---------------------------------------------------------------- reset
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n"]
+modes  = ["func"]
+reason = "rst_n is asserted asynchronously and released through the two-stage reset_sync"
+
+[[crossing]]
+scheme = "other"
+from   = ["rst_n"]
+modes  = ["shift", "capture"]
+reason = "in test_mode reset_sync is bypassed, so the tester drives the reset tree from rst_n directly"
