@@ -552,16 +552,20 @@ module output_stage
   logic [1:0]  write_pointer;
   logic [1:0]  read_pointer;
   logic        pop;
-  logic [64:0] entry [0:2];
-  logic [64:0] incoming;
-  logic [64:0] head;
+  logic [63:0] entry [0:2];
+  logic [63:0] incoming;
+  logic [63:0] head;
+
+  // The status flags drive m_axis_tuser and m_axis_tlast, so they are reset
+  // to keep those ports known from reset on, unlike the data entries.
+  logic [2:0]  entry_status;
 
   assign issue = sending && (issue_count != 7'd73) && ({1'b0, count} + {2'd0, inflight} < 3'd3);
   assign head  = entry[read_pointer];
   assign pop   = (count != 2'd0) && m_axis_tready;
 
-  assign incoming = inflight_status ? {1'b1, status_slot, 8'd0, status_discards, 8'd0, status_checks}
-                                   : {1'b0, buffer_read_data};
+  assign incoming = inflight_status ? {status_slot, 8'd0, status_discards, 8'd0, status_checks}
+                                   : buffer_read_data;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -589,7 +593,7 @@ module output_stage
         if (issue) begin
           issue_count <= issue_count + 7'd1;
         end
-        if (pop && head[64]) begin
+        if (pop && entry_status[read_pointer]) begin
           sending <= 1'b0;
         end
       end
@@ -604,9 +608,21 @@ module output_stage
     end
   end
 
-  assign m_axis_tdata  = head[63:0];
-  assign m_axis_tuser  = head[64];
-  assign m_axis_tlast  = head[64];
+  always_ff @(posedge send_clk) begin
+    if (rst) begin
+      entry_status <= '0;
+    end else begin
+      for (int i = 0; i < 3; i++) begin
+        if (inflight && (write_pointer == 2'(i))) begin
+          entry_status[i] <= inflight_status;
+        end
+      end
+    end
+  end
+
+  assign m_axis_tdata  = head;
+  assign m_axis_tuser  = entry_status[read_pointer];
+  assign m_axis_tlast  = entry_status[read_pointer];
   assign m_axis_tvalid = (count != 2'd0) && !rst;
   assign output_busy   = sending;
 
