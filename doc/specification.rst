@@ -197,6 +197,17 @@ the output is a codeword of H. Decoding stops at convergence or after
 B iterations, whichever comes first. The output is the natural hard
 decision of each final posterior.
 
+3.6 Saturation
+--------------
+
+The 6-bit posterior saturates at 63, and the old message subtracted
+from it can reach 31, so information above the saturation level is
+lost. In the model this rarely turns a decode that had reached the
+right codeword away from it: one codeword in 160 at a noise level of
+0.42 (model channel, read noise 0.1), none at 0.40 or 0.44. The rule is
+kept because the formats are fixed, and the decoder reports such a
+codeword as unconverged with failing checks.
+
 4. Architecture
 ===============
 
