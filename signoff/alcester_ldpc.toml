@@ -6,10 +6,13 @@ include = "signoff/alcester_ldpc.limits.toml"
 design  = "design.json"
 patience = 3
 
+[vars]
+build = "build/alcester_ldpc"
+
 [files]
-synth = "build/alcester_ldpc/1_synth.v"
-odb   = "build/alcester_ldpc/6_final.odb"
-gds   = "build/alcester_ldpc/6_final.gds"
+synth = "$build/1_synth.v"
+odb   = "$build/6_final.odb"
+gds   = "$build/6_final.gds"
 
 # ---------------------------------------------------------------- modes
 [[mode]]
