@@ -277,7 +277,7 @@ foreach supply {VDD VSS} {
 
 # ============================================================== scan flops
 # Every flop but the two of reset_sync is SDFHx1, with SE on scan_en and SI
-# driven. Chains are stitched later, so only the swap is checked here.
+# driven.
 # The scan_en tree is the port's net and every net that buffers drive from it.
 set scan_nets [dict create]
 set pending [list [[$block findBTerm scan_en] getNet]]
@@ -328,6 +328,107 @@ if {[llength $other_flops] != 2 || [llength [lsearch -all -inline $other_flops r
     miss "flops outside scan: $other_flops, expected the two of reset_sync"
 } else {
     pass "non-scan flops: $other_flops"
+}
+
+# ============================================================== scan chains
+# Eight chains from scan_in[k] to scan_out[k], within four flops of each
+# other in length, hold every SDFH flop once. Links may pass buffers and
+# inverters, such as those of hold repair.
+proc scan_source {net} {
+    for {set depth 0} {$depth < 64} {incr depth} {
+        foreach bterm [$net getBTerms] {
+            if {[$bterm getIoType] eq "INPUT"} {
+                return [list port [$bterm getName]]
+            }
+        }
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver $iterm
+            }
+        }
+        if {$driver eq ""} {
+            return [list open [$net getName]]
+        }
+        set inst [$driver getInst]
+        set master [[$inst getMaster] getName]
+        if {[string match SDFH* $master]} {
+            return [list flop [$inst getName]]
+        }
+        if {![regexp {^(BUF|HB|INV)} $master]} {
+            return [list other "[$inst getName] ($master)"]
+        }
+        set net [[$inst findITerm A] getNet]
+        if {$net eq "NULL"} {
+            return [list open "[$inst getName]/A"]
+        }
+    }
+    return [list other "a buffer string of 64 cells"]
+}
+
+set next_flops [dict create]
+set bad_links 0
+foreach inst [$block getInsts] {
+    if {![string match SDFH* [[$inst getMaster] getName]]} {
+        continue
+    }
+    set net [[$inst findITerm SI] getNet]
+    set source [expr {$net eq "NULL" ? [list open "[$inst getName]/SI"] : [scan_source $net]}]
+    if {[lindex $source 0] ni {port flop}} {
+        if {$bad_links < 5} {
+            miss "SI of [$inst getName] comes from [lindex $source 0] [lindex $source 1]"
+        }
+        incr bad_links
+        continue
+    }
+    dict lappend next_flops $source [$inst getName]
+}
+
+set chain_lengths {}
+set on_chains [dict create]
+for {set chain 0} {$chain < 8} {incr chain} {
+    set in_name  "scan_in\\\[$chain\\\]"
+    set out_name "scan_out\\\[$chain\\\]"
+    set out_port [$block findBTerm $out_name]
+    if {$out_port eq "NULL" || [$block findBTerm $in_name] eq "NULL"} {
+        miss "chain $chain has no ports"
+        continue
+    }
+    set tail [scan_source [$out_port getNet]]
+    if {[lindex $tail 0] ne "flop"} {
+        miss "scan_out\[$chain\] comes from [lindex $tail 0] [lindex $tail 1], not a scan flop"
+        continue
+    }
+    set here [list port $in_name]
+    set length 0
+    while {[dict exists $next_flops $here]} {
+        set followers [dict get $next_flops $here]
+        if {[llength $followers] != 1} {
+            miss "chain $chain forks after [lindex $here 1] into [llength $followers] flops"
+            break
+        }
+        set flop [lindex $followers 0]
+        if {[dict exists $on_chains $flop]} {
+            miss "$flop is on chain $chain and on chain [dict get $on_chains $flop]"
+            break
+        }
+        dict set on_chains $flop $chain
+        incr length
+        set here [list flop $flop]
+    }
+    if {$here ne $tail} {
+        miss "chain $chain stops at [lindex $here 1], but scan_out\[$chain\] comes from [lindex $tail 1]"
+    }
+    lappend chain_lengths $length
+}
+if {[llength $chain_lengths] != 8} {
+    miss "[llength $chain_lengths] scan chains traced, expected 8"
+} elseif {[tcl::mathfunc::max {*}$chain_lengths] - [tcl::mathfunc::min {*}$chain_lengths] > 4} {
+    miss "scan chains hold $chain_lengths flops, more than 4 apart"
+} elseif {[dict size $on_chains] != $scan_flops} {
+    miss "[dict size $on_chains] of $scan_flops scan flops are on a chain"
+} else {
+    pass "8 scan chains of $chain_lengths flops hold all $scan_flops scan flops"
 }
 
 set taps 0

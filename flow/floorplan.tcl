@@ -64,6 +64,7 @@ source flow/pdn.tcl
 # ============================================================== checks
 check_macros
 check_supplies
+check_macro_supplies
 check_power_grid -net VDD -floorplanning
 check_power_grid -net VSS -floorplanning
 

@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------------
-# flow.mk : synthesis, floorplan and placement of alcester_ldpc
+# flow.mk : synthesis to GDS of alcester_ldpc
 # ----------------------------------------------------------------------------
 
 FLOW_DESIGN   := alcester_ldpc
@@ -14,27 +14,45 @@ OPENROAD_RUN  := openroad -no_init -no_splash -threads 8 -exit
 # Each hash chains the previous stage's, so a new netlist redoes what follows.
 flow_hash = $(shell cat $(1) | sha256sum | cut -c1-16)
 
-SYNTH_INPUTS     := $(RTL_FILES) flow/synth.tcl
+SYNTH_INPUTS     := $(RTL_FILES) flow/synth.tcl flow/merge_liberty.py
 FLOORPLAN_INPUTS := flow/setup.tcl flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/pdn.tcl constraints/flow.sdc
-PLACE_INPUTS     := flow/setup.tcl flow/place.tcl flow/scan_swap.tcl flow/report.tcl flow/report_func.tcl \
-                    flow/picture.tcl constraints/flow.sdc constraints/func.sdc
+PLACE_INPUTS     := flow/setup.tcl flow/place.tcl flow/scan_swap.tcl flow/scan_stitch.tcl flow/report.tcl \
+                    flow/report_func.tcl flow/picture.tcl constraints/flow.sdc constraints/func.sdc
+CTS_INPUTS       := flow/setup.tcl flow/corners.tcl flow/cts.tcl flow/clock_balance.tcl flow/sram_clock.tcl \
+                    flow/report_corner.tcl \
+                    constraints/flow.sdc constraints/func.sdc
+ROUTE_INPUTS     := flow/setup.tcl flow/corners.tcl flow/route.tcl constraints/flow.sdc
+FINAL_INPUTS     := flow/setup.tcl flow/corners.tcl flow/final.tcl flow/sram_supplies.tcl flow/def2gds.py \
+                    flow/report_corner.tcl \
+                    constraints/func.sdc constraints/shift.sdc
 
 SYNTH_HASH     := $(call flow_hash,$(SYNTH_INPUTS))
 FLOORPLAN_HASH := $(shell (echo $(SYNTH_HASH); cat $(FLOORPLAN_INPUTS)) | sha256sum | cut -c1-16)
 PLACE_HASH     := $(shell (echo $(FLOORPLAN_HASH); cat $(PLACE_INPUTS)) | sha256sum | cut -c1-16)
+CTS_HASH       := $(shell (echo $(PLACE_HASH); cat $(CTS_INPUTS)) | sha256sum | cut -c1-16)
+ROUTE_HASH     := $(shell (echo $(CTS_HASH); cat $(ROUTE_INPUTS)) | sha256sum | cut -c1-16)
+FINAL_HASH     := $(shell (echo $(ROUTE_HASH); cat $(FINAL_INPUTS)) | sha256sum | cut -c1-16)
 
 SYNTH_STAMP     := $(FLOW_BUILD)/1_synth.$(SYNTH_HASH).stamp
 FLOORPLAN_STAMP := $(FLOW_BUILD)/2_floorplan.$(FLOORPLAN_HASH).stamp
 PLACE_STAMP     := $(FLOW_BUILD)/3_place.$(PLACE_HASH).stamp
+CTS_STAMP       := $(FLOW_BUILD)/4_cts.$(CTS_HASH).stamp
+ROUTE_STAMP     := $(FLOW_BUILD)/5_route.$(ROUTE_HASH).stamp
+FINAL_STAMP     := $(FLOW_BUILD)/6_final.$(FINAL_HASH).stamp
 
 # A stage also reruns when its product has gone.
 flow_missing = $(if $(wildcard $(FLOW_BUILD)/$(1)),,flow-force)
 
-.PHONY: synth floorplan place check-floorplan flow-force
+.PHONY: synth floorplan place cts route final gds flow check-floorplan flow-force
 
 synth: $(SYNTH_STAMP)
 floorplan: $(FLOORPLAN_STAMP)
 place: $(PLACE_STAMP)
+cts: $(CTS_STAMP)
+route: $(ROUTE_STAMP)
+final: $(FINAL_STAMP)
+gds: final
+flow: final
 
 # ================================================================ stages
 # ABC keeps a cache of merged Liberty files in TMPDIR, and a copy shared
@@ -59,6 +77,37 @@ $(PLACE_STAMP): $(FLOORPLAN_STAMP) $(call flow_missing,3_place.odb)
 	$(OPENROAD_RUN) flow/report_func.tcl > $(FLOW_LOGS)/3_place_func.log 2>&1 || { tail -20 $(FLOW_LOGS)/3_place_func.log; false; }
 	QT_QPA_PLATFORM=offscreen $(OPENROAD_RUN) flow/picture.tcl > $(FLOW_LOGS)/3_place_picture.log 2>&1 || { tail -20 $(FLOW_LOGS)/3_place_picture.log; false; }
 	rm -f $(FLOW_BUILD)/3_place.*.stamp
+	touch $@
+
+# One session a corner gives the figures that are compared with sign-off.
+flow_corner = STAGE=$(1) MODE=$(2) CORNER=$(3) $(OPENROAD_RUN) flow/report_corner.tcl \
+	> $(FLOW_LOGS)/$(1)_$(2)_$(3).log 2>&1 || { tail -20 $(FLOW_LOGS)/$(1)_$(2)_$(3).log; false; }
+
+$(CTS_STAMP): $(PLACE_STAMP) $(call flow_missing,4_cts.odb)
+	mkdir -p $(FLOW_LOGS)
+	$(OPENROAD_RUN) flow/cts.tcl > $(FLOW_LOGS)/4_cts.log 2>&1 || { tail -40 $(FLOW_LOGS)/4_cts.log; false; }
+	$(call flow_corner,4_cts,func,slow)
+	$(call flow_corner,4_cts,func,fast)
+	rm -f $(FLOW_BUILD)/4_cts.*.stamp
+	touch $@
+
+$(ROUTE_STAMP): $(CTS_STAMP) $(call flow_missing,5_route.odb)
+	mkdir -p $(FLOW_LOGS)
+	$(OPENROAD_RUN) flow/route.tcl > $(FLOW_LOGS)/5_route.log 2>&1 || { tail -40 $(FLOW_LOGS)/5_route.log; false; }
+	rm -f $(FLOW_BUILD)/5_route.*.stamp
+	touch $@
+
+# The GDS takes the platform's layer map and cell layouts, and the SRAMs,
+# which have no layout in the kit, stay empty cells.
+$(FINAL_STAMP): $(ROUTE_STAMP) $(call flow_missing,6_final.gds)
+	mkdir -p $(FLOW_LOGS)
+	QT_QPA_PLATFORM=offscreen $(OPENROAD_RUN) flow/final.tcl > $(FLOW_LOGS)/6_final.log 2>&1 || { tail -40 $(FLOW_LOGS)/6_final.log; false; }
+	klayout -zz -r flow/def2gds.py -rd build=$(FLOW_BUILD) -rd design=$(FLOW_DESIGN) \
+	    > $(FLOW_LOGS)/6_final_gds.log 2>&1 || { tail -20 $(FLOW_LOGS)/6_final_gds.log; false; }
+	$(call flow_corner,6_final,func,slow)
+	$(call flow_corner,6_final,func,fast)
+	$(call flow_corner,6_final,shift,fast)
+	rm -f $(FLOW_BUILD)/6_final.*.stamp
 	touch $@
 
 # ================================================================ checks

@@ -19,7 +19,9 @@ add_pdn_stripe -grid core -layer M9 -width 1.6   -spacing 0.8   -pitch 21.6 -off
 
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
-add_pdn_connect -grid core -layers {M5 M8}
+# The stacks from M5 to M8 hold V6 arrays, whose default 34 nm cut spacing
+# breaks the deck's 45 nm, so their cut pitch is widened to 78 nm.
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch 0.078
 # Cut pitch widened to keep the default via arrays inside the deck's spacing rules.
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
@@ -30,6 +32,6 @@ define_pdn_grid -name sram -macro -cells $macro_masters -voltage_domains CORE \
     -halo {2.0 2.0 2.0 2.0} -grid_over_boundary
 add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 1.35
 add_pdn_connect -grid sram -layers {M4 M5}
-add_pdn_connect -grid sram -layers {M5 M8}
+add_pdn_connect -grid sram -layers {M5 M8} -cut_pitch 0.078
 
 pdngen

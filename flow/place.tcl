@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------------
-# place.tcl : scan swap, global and detailed placement
+# place.tcl : scan swap and stitch, global and detailed placement
 # ----------------------------------------------------------------------------
 
 source flow/setup.tcl
@@ -16,6 +16,9 @@ global_connect
 # ============================================================== global placement
 set_routing_layers -signal M2-M7 -clock M2-M7
 global_placement -timing_driven -density 0.60 -pad_left 1 -pad_right 1
+
+# ============================================================== scan chains
+source flow/scan_stitch.tcl
 
 # ============================================================== repair
 estimate_parasitics -placement

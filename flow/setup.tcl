@@ -153,3 +153,43 @@ proc check_supplies {} {
     }
     puts "check_supplies: every supply pin connected"
 }
+
+# Every SRAM's VDD and VSS pins take vias from the grid's M5 straps.
+proc check_macro_supplies {} {
+    set block [ord::get_db_block]
+    set macros {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock]} {
+            lappend macros $inst
+        }
+    }
+    foreach supply {VDD VSS} {
+        set landed [dict create]
+        foreach swire [[$block findNet $supply] getSWires] {
+            foreach shape [$swire getWires] {
+                if {![$shape isVia]} {
+                    continue
+                }
+                set via [$shape getBlockVia]
+                if {$via eq "NULL"} {
+                    set via [$shape getTechVia]
+                }
+                if {[[$via getBottomLayer] getName] ne "M4"} {
+                    continue
+                }
+                foreach inst $macros {
+                    set box [$inst getBBox]
+                    if {[$shape xMin] >= [$box xMin] && [$shape xMax] <= [$box xMax] && [$shape yMin] >= [$box yMin] && [$shape yMax] <= [$box yMax]} {
+                        dict incr landed [$inst getName]
+                    }
+                }
+            }
+        }
+        foreach inst $macros {
+            if {![dict exists $landed [$inst getName]]} {
+                fail "[$inst getName] has no via from the grid on its $supply pins"
+            }
+        }
+        puts "check_macro_supplies: $supply reaches [dict size $landed] macros, [tcl::mathop::+ {*}[dict values $landed]] vias on their pins"
+    }
+}

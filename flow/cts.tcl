@@ -1,0 +1,98 @@
+# ----------------------------------------------------------------------------
+# cts.tcl : clock tree, two-corner repair and legalization
+# ----------------------------------------------------------------------------
+
+source flow/setup.tcl
+source flow/corners.tcl
+read_db $build/3_place.odb
+read_corner_libraries
+read_constraints constraints/flow.sdc
+apply_dont_use
+set_stage_parasitics
+set_routing_layers -signal M2-M7 -clock M2-M7
+
+set block [ord::get_db_block]
+set cells_before [llength [$block getInsts]]
+
+# ============================================================== SRAM clock pins
+# The tree builder gives macros a tree of their own, and its latency
+# balancing then delays every register to match it. The SRAM clock pins
+# leave the clock net for the build and join the register tree after it.
+set sram_clocks {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        set pin [$inst findITerm clk]
+        lappend sram_clocks $pin [$pin getNet]
+        $pin disconnect
+    }
+}
+
+# ============================================================== tree
+clock_tree_synthesis \
+    -root_buf BUFx12_ASAP7_75t_R \
+    -buf_list {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R} \
+    -sink_clustering_enable \
+    -dont_use_dummy_load
+repair_clock_nets
+
+# ============================================================== constraints after the tree
+# Port budgets now count from the mean register arrival, so the SDC is read again.
+estimate_parasitics -placement
+set ::clock_tree_built 1
+read_constraints constraints/flow.sdc
+
+# ============================================================== balance and SRAM clock pins
+source flow/clock_balance.tcl
+source flow/sram_clock.tcl
+report_clock_skew -digits 1 > $reports/4_cts_skew_before_repair.txt
+report_checks -path_delay min_max -format end -group_path_count 20 > $reports/4_cts_before_repair.txt
+
+# ============================================================== repair at both corners
+repair_timing -setup -skip_last_gasp -max_utilization 75
+
+# The platform bars every xp cell, which takes the hold buffers too. They
+# are freed here alone, since an SRAM input needs over 50 ps of delay.
+set hold_cells [get_lib_cells -quiet {*/HB1xp67_ASAP7_75t_R */HB2xp67_ASAP7_75t_R */HB3xp67_ASAP7_75t_R */HB4xp67_ASAP7_75t_R}]
+if {[llength $hold_cells]} {
+    unset_dont_use $hold_cells
+}
+set insts_before_hold [llength [$block getInsts]]
+repair_timing -hold -hold_margin 10 -max_utilization 75 -max_buffer_percent 30
+set hold_buffers [expr {[llength [$block getInsts]] - $insts_before_hold}]
+
+# ============================================================== detailed placement
+detailed_placement
+optimize_mirroring
+check_placement
+global_connect
+
+# ============================================================== checks and reports
+estimate_parasitics -placement
+report_clock_skew -digits 1 > $reports/4_cts_skew.txt
+report_checks -path_delay max -group_path_count 10 -format full_clock_expanded \
+    -fields {slew cap fanout} -digits 1 > $reports/4_cts_setup.txt
+report_checks -path_delay min -group_path_count 10 -format full_clock_expanded \
+    -digits 1 > $reports/4_cts_hold.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/4_cts_electrical.txt
+
+set clock_buffers 0
+foreach inst [$block getInsts] {
+    if {[string match clkbuf* [$inst getName]] || [string match clkload* [$inst getName]]} {
+        incr clock_buffers
+    }
+}
+set summary [open $reports/4_cts_summary.txt w]
+puts $summary [format "%-34s %12.1f ps" "setup WNS, flow.sdc, both corners" [expr {[sta::worst_slack_cmd max] * 1e12}]]
+puts $summary [format "%-34s %12.1f ps" "setup TNS, flow.sdc, both corners" [expr {[sta::total_negative_slack_cmd max] * 1e12}]]
+puts $summary [format "%-34s %12.1f ps" "hold WNS, flow.sdc, both corners" [expr {[sta::worst_slack_cmd min] * 1e12}]]
+puts $summary [format "%-34s %12.1f ps" "hold TNS, flow.sdc, both corners" [expr {[sta::total_negative_slack_cmd min] * 1e12}]]
+puts $summary [format "%-34s %12d" "cells before the tree" $cells_before]
+puts $summary [format "%-34s %12d" "cells after repair" [llength [$block getInsts]]]
+puts $summary [format "%-34s %12d" "clock buffers" $clock_buffers]
+puts $summary [format "%-34s %12d" "hold buffers" $hold_buffers]
+close $summary
+report_design_area
+check_macros
+check_supplies
+
+write_db $build/4_cts.odb
