@@ -52,9 +52,11 @@ set_output_delay {*}$outside -min 0   [get_ports {scan_out*}]
 # ============================================================== reset
 # rst_n is released asynchronously into reset_sync, whose two stages may
 # resolve a release on either edge, so their recovery and removal checks are
-# replaced by a one-period bound on the assertion.
+# replaced by a bound on the assertion. The bound is two periods because the
+# port's input delay counts from the mean clock arrival (about 540 ps at SS
+# once the tree is built), which -ignore_clock_latency leaves out.
 set reset_pins [get_pins {reset_synchronizer.first_stage_reg/RESETN reset_synchronizer.second_stage_reg/RESETN}]
-set_max_delay 888 -ignore_clock_latency -from [get_ports rst_n] -to $reset_pins
+set_max_delay 1776 -ignore_clock_latency -from [get_ports rst_n] -to $reset_pins
 # The release has no removal check either, for the same reason.
 set_false_path -hold -from [get_ports rst_n] -to $reset_pins
 
