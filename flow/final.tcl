@@ -51,15 +51,6 @@ foreach inst [$block getInsts] {
         incr clock_buffers
     }
 }
-set wire_length 0
-foreach net [$block getNets] {
-    if {[$net getSigType] ni {POWER GROUND}} {
-        set wire [$net getWire]
-        if {$wire ne "NULL"} {
-            incr wire_length [$wire getLength]
-        }
-    }
-}
 set core [$block getCoreArea]
 set core_area [expr {double([$core dx]) * [$core dy] / $dbu / $dbu}]
 set summary [open $reports/6_final_summary.txt w]
@@ -68,7 +59,6 @@ puts $summary [format "%-28s %12.1f um2" "standard-cell area" $cell_area]
 puts $summary [format "%-28s %12.1f um2" "core area" $core_area]
 puts $summary [format "%-28s %12d" "clock buffers" $clock_buffers]
 puts $summary [format "%-28s %12d" "hold buffers" $hold_buffers]
-puts $summary [format "%-28s %12.0f um" "signal wire length" [expr {double($wire_length) / $dbu}]]
 close $summary
 report_design_area
 
