@@ -56,12 +56,15 @@ flow: final
 
 # ================================================================ stages
 # ABC keeps a cache of merged Liberty files in TMPDIR, and a copy shared
-# with other runs was seen to crash it, so every synthesis has its own.
+# with other runs was seen to crash it, so every synthesis has its own. ABC
+# also hangs with TERM unset and a long TMPDIR, as in CI, so the folder is a
+# short one under /tmp and TERM is set.
 $(SYNTH_STAMP): $(call flow_missing,1_synth.v)
-	rm -rf $(FLOW_BUILD)/tmp
-	mkdir -p $(FLOW_LOGS) $(FLOW_BUILD)/tmp
-	TMPDIR=$(abspath $(FLOW_BUILD)/tmp) RTL_FILES="$(RTL_FILES)" \
-	    yosys -q -c flow/synth.tcl -l $(FLOW_LOGS)/1_synth.log
+	mkdir -p $(FLOW_LOGS)
+	scratch=$$(mktemp -d /tmp/synth.XXXXXX) && \
+	TERM=$${TERM:-xterm} TMPDIR=$$scratch RTL_FILES="$(RTL_FILES)" \
+	    yosys -q -c flow/synth.tcl -l $(FLOW_LOGS)/1_synth.log; \
+	status=$$?; rm -rf $$scratch; test $$status -eq 0
 	rm -f $(FLOW_BUILD)/1_synth.*.stamp
 	touch $@
 
