@@ -1,6 +1,6 @@
-=====================================
+======================================
 Placement Run 3_place.0d91e7199b362a50
-=====================================
+======================================
 
 1. Result
 =========
