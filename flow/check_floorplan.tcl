@@ -387,8 +387,8 @@ foreach inst [$block getInsts] {
 set chain_lengths {}
 set on_chains [dict create]
 for {set chain 0} {$chain < 8} {incr chain} {
-    set in_name  "scan_in\\\[$chain\\\]"
-    set out_name "scan_out\\\[$chain\\\]"
+    set in_name  "scan_in\[$chain\]"
+    set out_name "scan_out\[$chain\]"
     set out_port [$block findBTerm $out_name]
     if {$out_port eq "NULL" || [$block findBTerm $in_name] eq "NULL"} {
         miss "chain $chain has no ports"

@@ -49,9 +49,8 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     set members [lrange $ordered $first [expr {$last - 1}]]
     set first $last
 
-    # Bus ports keep the netlist's escaped brackets in their names.
-    set scan_in [$block findBTerm "scan_in\\\[$chain\\\]"]
-    set scan_out [$block findBTerm "scan_out\\\[$chain\\\]"]
+    set scan_in [$block findBTerm "scan_in\[$chain\]"]
+    set scan_out [$block findBTerm "scan_out\[$chain\]"]
     if {$scan_in eq "NULL" || $scan_out eq "NULL"} {
         fail "no port scan_in\[$chain\] or scan_out\[$chain\]"
     }

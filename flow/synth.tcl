@@ -117,7 +117,7 @@ flatten
 opt_clean -purge
 hilomap -hicell TIEHIx1_ASAP7_75t_R H -locell TIELOx1_ASAP7_75t_R L
 setundef -zero
-splitnets -ports
+splitnets
 insbuf -buf BUFx2_ASAP7_75t_L A Y
 opt_clean -purge
 check -assert

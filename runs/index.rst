@@ -24,6 +24,7 @@ Run                             Stage        WNS (ps)   TNS (ps)    Hold       O
 4_cts.2d489ac737175806          clock tree   -21.2      -352.8      +0.4       n/a      n/a        93,549    n/a
 5_route.19c2257cf08cbb28        route        -35.7 GR   -118.4 GR   +9.4 GR    0        0 router   89,288    11,633
 sign-off of 5_route.19c2257     GDS          -17.6      n/a         -2.2 FF    0        88         89,288    11,633
+3_place.e419f8873bd2277d        placement    +0.8       0           not run    n/a      n/a        84,678    11,034
 ==============================  ===========  =========  ==========  =========  =======  =========  ========  ========
 
 Runs marked void were made from a netlist in which synthesis had dropped
@@ -33,7 +34,10 @@ figures are from the flow's own sessions on estimated or global-route
 last four rows are the run of the frozen RTL (commit ``67357a8``) to
 GDS, and the last row is the complete sign-off run on it, with
 extracted parasitics (``full_19c2257.rst``). The sign-off figures are
-also in ``signoff.csv``, written by ``signoff run --record``.
+also in ``signoff.csv``, written by ``signoff run --record``. The
+final row is the placement after synthesis was changed to keep the bus
+ports, which gate simulation, power and IR drop need; its timing,
+chains and floorplan check equal those of the run above it.
 
 2. Records
 ==========
