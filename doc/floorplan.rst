@@ -168,7 +168,12 @@ M9     Straps and supply pins      1.600  0.800    21.6   5.4
 
 Dimensions are in um. The rails reach the M5 straps through stacked
 vias on M2 to M5, and the M5 straps reach M8 through stacks on M5 to
-M8. The M8 to M9 vias use a cut pitch of 0.114 um.
+M8. The M5 to M8 stacks use a cut pitch of 0.078 um, because the
+default via arrays break the 45 nm spacing of the V6 cuts, and the M8
+to M9 vias use 0.114 um. The complete sign-off run of route
+``5_route.19c2257cf08cbb28`` found 88 markers of M6.W.2 (the maximum
+vertical width of M6, 640 nm) on the grid's M6 shapes of these stacks,
+which the grid still has to avoid.
 
 6. Placement
 ============
