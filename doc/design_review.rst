@@ -10,7 +10,9 @@ readings that each worked concrete cases through it: ordinary
 operation, limits, errors and mode changes, and the budgets. A second
 reading of the plan added R13 and R14. Every finding below shows a
 failing case. R1 to R11, R13 and R14 changed the design. R12 did not,
-for the reason given.
+for the reason given. R15 and later were found after the RTL freeze,
+each with the report that shows it, and each changed the RTL without
+changing any expectation of the testbench.
 
 The findings are listed in the following table. The last column names
 the testbench run (``+test=NAME``), assertion or flow run that covers
@@ -162,3 +164,20 @@ each one.
        Other framings are discarded through the next tlast, start no
        slot and are counted in the next status beat (interface 2.1).
      - ``framing`` (too few, too many, and a codeword cut by a reset)
+   * - R15
+     - The complete sign-off run on ``6_final.cd07a3b439cfc2a9`` fails
+       func setup at SS by 3.3 ps at 1 of 23,892 endpoints. After its
+       355 ps input delay, s_axis_tuser passes nine levels of framing
+       logic (transfer, beat transfer, short or missing close and the
+       saturating increment) to a bit of the discarded-codeword count.
+     - High
+     - A discard is registered before it is counted, and the count adds
+       the registered discard back in, so the status beat takes the same
+       count in every cycle. The first beat, beats 214 and 215 and the
+       word phase are kept as registered flags, and the next tready is
+       prepared from registers for each kind of beat. At synthesis the
+       deepest path from an s_axis port to a register falls from 11 to 7
+       levels.
+     - ``framing``, ``mixed``, ``reset`` and every run, bit-exact;
+       assertions that the flags match the beat count; early run on the
+       placed database. The complete sign-off run is still to be repeated.
