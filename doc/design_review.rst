@@ -181,3 +181,17 @@ each one.
      - ``framing``, ``mixed``, ``reset`` and every run, bit-exact;
        assertions that the flags match the beat count; early run on the
        placed database. The complete sign-off run is still to be repeated.
+   * - R16
+     - In the testmode gate simulation of the final netlist, scan_en
+       pulses for two cycles inside reset, every chain shifts, and the
+       reset-tree flops and the register behind m_axis_tvalid take chain
+       bits, so m_axis_tvalid reads 1 for a cycle inside the reset window.
+     - High
+     - In test_mode, s_axis_tready and m_axis_tvalid are also gated by
+       rst_n through reset_sync, whose flops are off the chains. In
+       functional use scan_en is 0 and the ports still fall from the
+       tree, because gating there from rst_n would drop a presented beat
+       before E0 and leave too little time for the port-to-port path
+       (R9).
+     - ``testmode`` gate simulation of the placed netlist with scan
+       chains; ``reset`` and ``testmode`` on the RTL; early run

@@ -204,7 +204,11 @@ codeword after a reset is framed from its first beat; beats that
 belong to a codeword cut by the reset are discarded as in section 2.1.
 
 In test_mode, reset_sync is bypassed, so the tree follows rst_n with
-the two pipeline stages only.
+the two pipeline stages only. s_axis_tready and m_axis_tvalid are then
+also held at 0 by rst_n itself for as long as it is low, whatever the
+scan chains hold, because a scan shift inside reset can load any value
+into the tree and into the registers behind the ports. In functional
+use scan_en is 0, and both ports fall from the tree as described above.
 
 6. Registers
 ============

@@ -54,6 +54,7 @@ module alcester_ldpc (
   // Input
   // ==========================================================================
 
+  logic        stream_ready;
   logic        close_allowed;
   logic        load_read_done;
   logic        discard_capture;
@@ -73,7 +74,7 @@ module alcester_ldpc (
     .s_axis_tuser      (s_axis_tuser),
     .s_axis_tlast      (s_axis_tlast),
     .s_axis_tvalid     (s_axis_tvalid),
-    .s_axis_tready     (s_axis_tready),
+    .s_axis_tready     (stream_ready),
     .close_allowed     (close_allowed),
     .load_read_done    (load_read_done),
     .discard_clear     (discard_capture),
@@ -200,6 +201,7 @@ module alcester_ldpc (
   // Output
   // ==========================================================================
 
+  logic        output_valid;
   logic        output_enable;
   logic        output_write;
   logic [6:0]  output_address;
@@ -240,8 +242,23 @@ module alcester_ldpc (
     .m_axis_tdata      (m_axis_tdata),
     .m_axis_tuser      (m_axis_tuser),
     .m_axis_tlast      (m_axis_tlast),
-    .m_axis_tvalid     (m_axis_tvalid),
+    .m_axis_tvalid     (output_valid),
     .m_axis_tready     (m_axis_tready)
   );
+
+  // ==========================================================================
+  // Handshake in reset
+  // ==========================================================================
+
+  // In test_mode both handshake outputs are also held low by rst_n itself,
+  // because a scan shift inside reset can load any value into the reset tree
+  // and into the registers behind these ports. rst_n_sync is rst_n there.
+  // In functional use scan_en is 0, and the outputs fall from the tree only,
+  // so that beats presented at E0 and E1 can still be transferred.
+  logic test_reset;
+
+  assign test_reset    = test_mode && !rst_n_sync;
+  assign s_axis_tready = stream_ready && !test_reset;
+  assign m_axis_tvalid = output_valid && !test_reset;
 
 endmodule
