@@ -195,3 +195,15 @@ each one.
        (R9).
      - ``testmode`` gate simulation of the placed netlist with scan
        chains; ``reset`` and ``testmode`` on the RTL; early run
+   * - R17
+     - Verilator starts from random register values. Before the first
+       reset, the checks in slot_controller, output_stage and
+       input_converter see that random state and fail. With
+       ``+verilator+rand+reset+2``, 14 of 35 seeds (6 to 40) of the
+       ``tie`` run failed before the first reset.
+     - Low
+     - Every immediate assertion in the RTL waits for a flag that is set
+       by the module's own reset, and is evaluated only once that reset
+       has been released. The conditions are otherwise unchanged.
+     - ``tie`` with ``+verilator+rand+reset+2``, seeds 6 to 40: no
+       failure; every bench run

@@ -475,6 +475,15 @@ module check_lane
   // ==========================================================================
 
 `ifndef SYNTHESIS
+  // Checks wait for the first reset, because every register is random before it
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   int shadow_age;
 
   always @(posedge clk) begin
@@ -487,7 +496,7 @@ module check_lane
   end
 
   always @(posedge clk) begin
-    if (!rst && s0_valid) begin
+    if (reset_seen && !rst && s0_valid) begin
       if (s0_group_first && !s0_first_iteration) begin
         assert (shadow_age >= 2)
           else $error("check_lane: shadow loaded %0d edges before its group", shadow_age + 1);

@@ -138,8 +138,17 @@ module check_state_memory (
   assign shadow_state = state_out[107:0];
 
 `ifndef SYNTHESIS
+  // Checks wait for the first reset, because every register is random before it
+  logic reset_seen = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (!rst && decode_enable) begin
+    if (rst) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset_seen && !rst && decode_enable) begin
       assert (!(write_step != 4'd0 && read_now))
         else $error("check_state_memory: read and write in one cycle");
       assert (!(row_done && (read_active || write_step[2:0] != 3'd0)))

@@ -478,6 +478,15 @@ module decode_core
   // Assertions
   // ==========================================================================
 
+  // Checks wait for the first reset, because every register is random before it
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   int         decode_cycle;
   int         iterations_done;
   int         issued_edges;
@@ -503,16 +512,18 @@ module decode_core
       end
 
       if (write_valid && decode_enable) begin
-        assert ({write_half, write_address} == read_word[(written_edges / 27) % 4][written_edges % 27])
-          else $error("decode_core: edge %0d written to half %0d address %0d, not the word it was read from",
-                      written_edges, write_half, write_address);
+        if (reset_seen) begin
+          assert ({write_half, write_address} == read_word[(written_edges / 27) % 4][written_edges % 27])
+            else $error("decode_core: edge %0d written to half %0d address %0d, not the word it was read from",
+                        written_edges, write_half, write_address);
+        end
         written_edges <= written_edges + 1;
       end
 
       // Only the budget's last iteration has a fixed end. An earlier one ends
       // later when the next iteration's reads freeze its tail in the lanes.
       if (iteration_end) begin
-        if (iterations_done + 1 == int'(budget)) begin
+        if (reset_seen && (iterations_done + 1 == int'(budget))) begin
           assert (decode_cycle == int'(DECODE_CYCLES[budget]) - 1)
             else $error("decode_core: iteration %0d ends in decode cycle %0d, not %0d",
                         iterations_done + 1, decode_cycle, int'(DECODE_CYCLES[budget]) - 1);
@@ -527,8 +538,10 @@ module decode_core
       end
       else if (turnaround_active) begin
         if (write_valid && decode_enable && written_edges % 27 == 0) begin
-          assert (turnaround <= 12)
-            else $error("decode_core: layer turnaround of %0d cycles", turnaround);
+          if (reset_seen) begin
+            assert (turnaround <= 12)
+              else $error("decode_core: layer turnaround of %0d cycles", turnaround);
+          end
           turnaround_active <= 1'b0;
         end
         else if (decode_enable && !freeze_gate) begin
@@ -539,7 +552,7 @@ module decode_core
   end
 
   always_ff @(posedge clk) begin
-    if (!clear && decode_enable) begin
+    if (reset_seen && !clear && decode_enable) begin
       assert (row_done == 4'b0000 || row_done == 4'b1111)
         else $error("decode_core: lanes disagree on row_done");
       assert (result_valid == {4{b4_valid}})

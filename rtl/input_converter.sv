@@ -316,13 +316,24 @@ module input_converter
   // Checks
   // ==========================================================================
 
+`ifndef SYNTHESIS
+  // Checks wait for the first reset, because every register is random before it
+  logic reset_seen = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (!rst) begin
+    if (rst) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset_seen && !rst) begin
       assert (!(reading && stream_write))
         else $error("stream write met a converter read on the input buffer");
       assert (!(decode_start && (writing || load_write || data_valid)))
         else $error("load phase ran past slot cycle 255");
     end
   end
+`endif
 
 endmodule

@@ -215,14 +215,23 @@ module message_generator
   // ==========================================================================
 
 `ifndef SYNTHESIS
+  // Checks wait for the first reset, because every register is random before it
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   always @(posedge clk) begin
-    if (!rst && vm_valid) begin
+    if (reset_seen && !rst && vm_valid) begin
       assert (zero != 8'd0)
         else $error("message_generator: V'' of edge %0d has no zero", vm_edge);
       assert (vm_edge < 5'd27)
         else $error("message_generator: edge %0d out of range", vm_edge);
     end
-    if (!rst && b2_valid) begin
+    if (reset_seen && !rst && b2_valid) begin
       assert ($onehot(winner))
         else $error("message_generator: no single lowest minimum");
     end

@@ -630,8 +630,18 @@ module output_stage
   // Checks
   // ==========================================================================
 
+`ifndef SYNTHESIS
+  // Checks wait for the first reset, because every register is random before it
+  logic reset_seen = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (!rst) begin
+    if (rst) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset_seen && !rst) begin
       assert (!(slot_last && (!status_ready || (words_ready != 2'd0))))
         else $error("unload ran past the end of its slot");
       assert (!(unload_start && sending))
@@ -640,5 +650,6 @@ module output_stage
         else $error("output buffer write met a read");
     end
   end
+`endif
 
 endmodule

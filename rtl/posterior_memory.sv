@@ -218,8 +218,17 @@ module posterior_memory (
   end
 
 `ifndef SYNTHESIS
+  // Checks wait for the first reset, because every register is random before it
+  logic reset_seen = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (!rst && decode_enable) begin
+    if (rst) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset_seen && !rst && decode_enable) begin
       assert (!load_write && !unload_read)
         else $error("posterior_memory: load or unload during decode");
       assert (!(write_valid && read_issue[write_half]))

@@ -189,11 +189,22 @@ module slot_controller
   // Checks
   // ==========================================================================
 
+`ifndef SYNTHESIS
+  // Checks wait for the first reset, because every register is random before it
+  logic reset_seen = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (!rst && codeword_done) begin
+    if (rst) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset_seen && !rst && codeword_done) begin
       assert (!active || slot_last)
         else $error("slot started before the previous slot ended");
     end
   end
+`endif
 
 endmodule

@@ -98,8 +98,17 @@ module variable_message_memory (
   assign read_data = macro_out[return_macro];
 
 `ifndef SYNTHESIS
+  // Checks wait for the first reset, because every register is random before it
+  logic reset_seen = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (!rst && decode_enable && write_enable && read_enable) begin
+    if (rst) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset_seen && !rst && decode_enable && write_enable && read_enable) begin
       assert (read_macro != write_macro)
         else $error("variable_message_memory: macro %0d read and written in one cycle", read_macro);
     end
