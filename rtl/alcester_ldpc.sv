@@ -50,11 +50,19 @@ module alcester_ldpc (
     .rst        (rst)
   );
 
+  // In test_mode both handshake outputs are also held low by rst_n itself,
+  // because a scan shift inside reset can load any value into the reset tree
+  // and into the registers behind these ports. rst_n_sync is rst_n there.
+  // In functional use scan_en is 0, and the outputs fall from the tree only,
+  // so that beats presented at E0 and E1 can still be transferred.
+  logic test_reset;
+
+  assign test_reset = test_mode && !rst_n_sync;
+
   // ==========================================================================
   // Input
   // ==========================================================================
 
-  logic        stream_ready;
   logic        close_allowed;
   logic        load_read_done;
   logic        discard_capture;
@@ -70,11 +78,12 @@ module alcester_ldpc (
   stream_input input_stream (
     .clk               (clk),
     .rst               (rst[0]),
+    .test_reset        (test_reset),
     .s_axis_tdata      (s_axis_tdata),
     .s_axis_tuser      (s_axis_tuser),
     .s_axis_tlast      (s_axis_tlast),
     .s_axis_tvalid     (s_axis_tvalid),
-    .s_axis_tready     (stream_ready),
+    .s_axis_tready     (s_axis_tready),
     .close_allowed     (close_allowed),
     .load_read_done    (load_read_done),
     .discard_clear     (discard_capture),
@@ -201,7 +210,6 @@ module alcester_ldpc (
   // Output
   // ==========================================================================
 
-  logic        output_valid;
   logic        output_enable;
   logic        output_write;
   logic [6:0]  output_address;
@@ -221,6 +229,7 @@ module alcester_ldpc (
     .clk               (clk),
     .rst               (rst[4]),
     .test_enable       (scan_en),
+    .test_reset        (test_reset),
     .unload_start      (unload_start),
     .slot_last         (slot_last),
     .converged         (converged),
@@ -242,23 +251,8 @@ module alcester_ldpc (
     .m_axis_tdata      (m_axis_tdata),
     .m_axis_tuser      (m_axis_tuser),
     .m_axis_tlast      (m_axis_tlast),
-    .m_axis_tvalid     (output_valid),
+    .m_axis_tvalid     (m_axis_tvalid),
     .m_axis_tready     (m_axis_tready)
   );
-
-  // ==========================================================================
-  // Handshake in reset
-  // ==========================================================================
-
-  // In test_mode both handshake outputs are also held low by rst_n itself,
-  // because a scan shift inside reset can load any value into the reset tree
-  // and into the registers behind these ports. rst_n_sync is rst_n there.
-  // In functional use scan_en is 0, and the outputs fall from the tree only,
-  // so that beats presented at E0 and E1 can still be transferred.
-  logic test_reset;
-
-  assign test_reset    = test_mode && !rst_n_sync;
-  assign s_axis_tready = stream_ready && !test_reset;
-  assign m_axis_tvalid = output_valid && !test_reset;
 
 endmodule

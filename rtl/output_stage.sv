@@ -9,6 +9,7 @@ module output_stage
   input  logic         clk,
   input  logic         rst,
   input  logic         test_enable,
+  input  logic         test_reset,
 
   input  logic         unload_start,
   input  logic         slot_last,
@@ -623,7 +624,7 @@ module output_stage
   assign m_axis_tdata  = head;
   assign m_axis_tuser  = entry_status[read_pointer];
   assign m_axis_tlast  = entry_status[read_pointer];
-  assign m_axis_tvalid = (count != 2'd0) && !rst;
+  assign m_axis_tvalid = (count != 2'd0) && !rst && !test_reset;
   assign output_busy   = sending;
 
   // ==========================================================================

@@ -5,6 +5,7 @@
 module stream_input (
   input  logic        clk,
   input  logic        rst,
+  input  logic        test_reset,
 
   input  logic [71:0] s_axis_tdata,
   input  logic        s_axis_tuser,
@@ -247,7 +248,7 @@ module stream_input (
     end
   end
 
-  assign s_axis_tready = ready && !rst;
+  assign s_axis_tready = ready && !rst && !test_reset;
 
   // ==========================================================================
   // Checks
