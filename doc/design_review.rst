@@ -175,12 +175,16 @@ each one.
        the registered discard back in, so the status beat takes the same
        count in every cycle. The first beat, beats 214 and 215 and the
        word phase are kept as registered flags, and the next tready is
-       prepared from registers for each kind of beat. At synthesis the
-       deepest path from an s_axis port to a register falls from 11 to 7
-       levels.
+       prepared from registers for each kind of beat. The deepest path
+       from an s_axis port to a register falls from 11 to 7 levels
+       (``1_synth.2f336f570e5dc1ff`` to ``1_synth.266fbc6632a3894a``),
+       and the worst placed slack from s_axis_tuser at SS with ideal
+       clocks rises from 10.5 to 70.9 ps (``3_place.2a3dd40760756e69``
+       to ``3_place.947f9759ef51c9ca``).
      - ``framing``, ``mixed``, ``reset`` and every run, bit-exact;
-       assertions that the flags match the beat count; early run on the
-       placed database. The complete sign-off run is still to be repeated.
+       assertions that the flags match the beat count; early run on
+       ``3_place.947f9759ef51c9ca``. The complete sign-off run has not
+       been repeated.
    * - R16
      - In the testmode gate simulation of the final netlist, scan_en
        pulses for two cycles inside reset, every chain shifts, and the
@@ -188,13 +192,16 @@ each one.
        bits, so m_axis_tvalid reads 1 for a cycle inside the reset window.
      - High
      - In test_mode, s_axis_tready and m_axis_tvalid are also gated by
-       rst_n through reset_sync, whose flops are off the chains. In
-       functional use scan_en is 0 and the ports still fall from the
-       tree, because gating there from rst_n would drop a presented beat
-       before E0 and leave too little time for the port-to-port path
-       (R9).
+       rst_n through reset_sync, whose flops are off the chains. Each
+       gate is in the module that drives its port, so the output stays
+       one cell from its register. In functional use scan_en is 0 and
+       the ports still fall from the tree, because gating there from
+       rst_n would drop a presented beat before E0 and leave too little
+       time for the port-to-port path (R9).
      - ``testmode`` gate simulation of the placed netlist with scan
-       chains; ``reset`` and ``testmode`` on the RTL; early run
+       chains, which fails on ``3_place.2a3dd40760756e69`` and passes on
+       ``3_place.947f9759ef51c9ca`` from every start; ``reset`` and
+       ``testmode`` on the RTL; early run
    * - R17
      - Verilator starts from random register values. Before the first
        reset, the checks in slot_controller, output_stage and
