@@ -10,7 +10,9 @@ readings that each worked concrete cases through it: ordinary
 operation, limits, errors and mode changes, and the budgets. A second
 reading of the plan added R13 and R14. Every finding below shows a
 failing case. R1 to R11, R13 and R14 changed the design. R12 did not,
-for the reason given.
+for the reason given. R15 and later were found after the RTL freeze,
+each with the report that shows it, and each changed the RTL without
+changing any expectation of the testbench.
 
 The findings are listed in the following table. The last column names
 the testbench run (``+test=NAME``), assertion or flow run that covers
@@ -162,3 +164,53 @@ each one.
        Other framings are discarded through the next tlast, start no
        slot and are counted in the next status beat (interface 2.1).
      - ``framing`` (too few, too many, and a codeword cut by a reset)
+   * - R15
+     - The complete sign-off run on ``6_final.cd07a3b439cfc2a9`` fails
+       func setup at SS by 3.3 ps at 1 of 23,892 endpoints. After its
+       355 ps input delay, s_axis_tuser passes nine levels of framing
+       logic (transfer, beat transfer, short or missing close and the
+       saturating increment) to a bit of the discarded-codeword count.
+     - High
+     - A discard is registered before it is counted, and the count adds
+       the registered discard back in, so the status beat takes the same
+       count in every cycle. The first beat, beats 214 and 215 and the
+       word phase are kept as registered flags, and the next tready is
+       prepared from registers for each kind of beat. The deepest path
+       from an s_axis port to a register falls from 11 to 7 levels
+       (``1_synth.2f336f570e5dc1ff`` to ``1_synth.266fbc6632a3894a``),
+       and the worst placed slack from s_axis_tuser at SS with ideal
+       clocks rises from 10.5 to 70.9 ps (``3_place.2a3dd40760756e69``
+       to ``3_place.947f9759ef51c9ca``).
+     - ``framing``, ``mixed``, ``reset`` and every run, bit-exact;
+       assertions that the flags match the beat count; early run on
+       ``3_place.947f9759ef51c9ca``. The complete sign-off run has not
+       been repeated.
+   * - R16
+     - In the testmode gate simulation of the final netlist, scan_en
+       pulses for two cycles inside reset, every chain shifts, and the
+       reset-tree flops and the register behind m_axis_tvalid take chain
+       bits, so m_axis_tvalid reads 1 for a cycle inside the reset window.
+     - High
+     - In test_mode, s_axis_tready and m_axis_tvalid are also gated by
+       rst_n through reset_sync, whose flops are off the chains. Each
+       gate is in the module that drives its port, so the output stays
+       one cell from its register. In functional use scan_en is 0 and
+       the ports still fall from the tree, because gating there from
+       rst_n would drop a presented beat before E0 and leave too little
+       time for the port-to-port path (R9).
+     - ``testmode`` gate simulation of the placed netlist with scan
+       chains, which fails on ``3_place.2a3dd40760756e69`` and passes on
+       ``3_place.947f9759ef51c9ca`` from every start; ``reset`` and
+       ``testmode`` on the RTL; early run
+   * - R17
+     - Verilator starts from random register values. Before the first
+       reset, the checks in slot_controller, output_stage and
+       input_converter see that random state and fail. With
+       ``+verilator+rand+reset+2``, 14 of 35 seeds (6 to 40) of the
+       ``tie`` run failed before the first reset.
+     - Low
+     - Every immediate assertion in the RTL waits for a flag that is set
+       by the module's own reset, and is evaluated only once that reset
+       has been released. The conditions are otherwise unchanged.
+     - ``tie`` with ``+verilator+rand+reset+2``, seeds 6 to 40: no
+       failure; every bench run

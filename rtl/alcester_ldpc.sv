@@ -50,6 +50,15 @@ module alcester_ldpc (
     .rst        (rst)
   );
 
+  // In test_mode both handshake outputs are also held low by rst_n itself,
+  // because a scan shift inside reset can load any value into the reset tree
+  // and into the registers behind these ports. rst_n_sync is rst_n there.
+  // In functional use scan_en is 0, and the outputs fall from the tree only,
+  // so that beats presented at E0 and E1 can still be transferred.
+  logic test_reset;
+
+  assign test_reset = test_mode && !rst_n_sync;
+
   // ==========================================================================
   // Input
   // ==========================================================================
@@ -69,6 +78,7 @@ module alcester_ldpc (
   stream_input input_stream (
     .clk               (clk),
     .rst               (rst[0]),
+    .test_reset        (test_reset),
     .s_axis_tdata      (s_axis_tdata),
     .s_axis_tuser      (s_axis_tuser),
     .s_axis_tlast      (s_axis_tlast),
@@ -219,6 +229,7 @@ module alcester_ldpc (
     .clk               (clk),
     .rst               (rst[4]),
     .test_enable       (scan_en),
+    .test_reset        (test_reset),
     .unload_start      (unload_start),
     .slot_last         (slot_last),
     .converged         (converged),

@@ -9,6 +9,7 @@ module output_stage
   input  logic         clk,
   input  logic         rst,
   input  logic         test_enable,
+  input  logic         test_reset,
 
   input  logic         unload_start,
   input  logic         slot_last,
@@ -623,15 +624,25 @@ module output_stage
   assign m_axis_tdata  = head;
   assign m_axis_tuser  = entry_status[read_pointer];
   assign m_axis_tlast  = entry_status[read_pointer];
-  assign m_axis_tvalid = (count != 2'd0) && !rst;
+  assign m_axis_tvalid = (count != 2'd0) && !rst && !test_reset;
   assign output_busy   = sending;
 
   // ==========================================================================
   // Checks
   // ==========================================================================
 
+`ifndef SYNTHESIS
+  // Checks wait for the first reset, because every register is random before it
+  logic reset_seen = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (!rst) begin
+    if (rst) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset_seen && !rst) begin
       assert (!(slot_last && (!status_ready || (words_ready != 2'd0))))
         else $error("unload ran past the end of its slot");
       assert (!(unload_start && sending))
@@ -640,5 +651,6 @@ module output_stage
         else $error("output buffer write met a read");
     end
   end
+`endif
 
 endmodule
