@@ -67,8 +67,12 @@ each one.
      - Every slot start clears valid bits, tokens and the scoreboard.
        While the reset tree is asserted, every clock-gate enable is
        forced on and every SRAM enable is held low.
-     - ``convergence`` (early convergence, then a full decode);
-       ``reset``; four-state simulation after reset
+     - ``convergence`` (early convergence, then full decodes of other
+       budgets with the unload held off); ``reset`` (in a decode stopped
+       early, in the first cycle after release, and in the cycle of a
+       decode start that follows an early stop); ``testmode`` (a leaf
+       reset of one cycle in mid-decode); four-state simulation after
+       reset
    * - R5
      - tready was held low only on a last beat, so the next codeword's
        first beat overwrote input-buffer word 0 before the converter
