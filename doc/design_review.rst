@@ -165,4 +165,6 @@ each one.
      - A codeword is valid only with tlast exactly on its 216th beat.
        Other framings are discarded through the next tlast, start no
        slot and are counted in the next status beat (interface 2.1).
-     - ``framing`` (too few, too many, and a codeword cut by a reset)
+     - ``framing`` (too few, too many, a codeword cut by a reset, and
+       discards on both sides of the cycle in which the status takes
+       the count)
