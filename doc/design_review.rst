@@ -69,8 +69,12 @@ each one.
      - Every slot start clears valid bits, tokens and the scoreboard.
        While the reset tree is asserted, every clock-gate enable is
        forced on and every SRAM enable is held low.
-     - ``convergence`` (early convergence, then a full decode);
-       ``reset``; four-state simulation after reset
+     - ``convergence`` (early convergence, then full decodes of other
+       budgets with the unload held off); ``reset`` (in a decode stopped
+       early, in the first cycle after release, and in the cycle of a
+       decode start that follows an early stop); ``testmode`` (a leaf
+       reset of one cycle in mid-decode); four-state simulation after
+       reset
    * - R5
      - tready was held low only on a last beat, so the next codeword's
        first beat overwrote input-buffer word 0 before the converter
@@ -163,7 +167,9 @@ each one.
      - A codeword is valid only with tlast exactly on its 216th beat.
        Other framings are discarded through the next tlast, start no
        slot and are counted in the next status beat (interface 2.1).
-     - ``framing`` (too few, too many, and a codeword cut by a reset)
+     - ``framing`` (too few, too many, a codeword cut by a reset, and
+       discards on both sides of the cycle in which the status takes
+       the count)
    * - R15
      - The complete sign-off run on ``6_final.cd07a3b439cfc2a9`` fails
        func setup at SS by 3.3 ps at 1 of 23,892 endpoints. After its
