@@ -59,7 +59,15 @@ if {$spef ne ""} {
     read_spef $spef
     set parasitics $spef
 } else {
+    # The timer reads extracted parasitics only from a SPEF: without the
+    # round trip it timed bare pins, 180 ps of latency short of the final
+    # stage's SPEF at SS.
+    define_process_corner -ext_model_index 0 X
     extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+    set extracted [expr {$arrivals ne "" ? "[file rootname $arrivals].spef" : "build/own_checks/clock_skew_$corner.spef"}]
+    file mkdir [file dirname $extracted]
+    write_spef $extracted
+    read_spef $extracted
     set parasitics "extracted with rcx_patterns.rules"
 }
 

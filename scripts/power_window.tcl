@@ -40,7 +40,12 @@ set_propagated_clock [all_clocks]
 if {$spef ne ""} {
     read_spef $spef
 } else {
+    # The timer reads extracted parasitics only from a SPEF, so the
+    # extraction is written and read back.
+    define_process_corner -ext_model_index 0 X
     extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+    write_spef [file rootname $activity].spef
+    read_spef [file rootname $activity].spef
 }
 
 # ============================================================== activity and power
