@@ -147,11 +147,103 @@ between the output buffer and variable_message1, and the south span is
 5. Power Grid
 =============
 
-VDD and VSS run from M1 rails to M9 straps, which are the block's
-supply pins. Signals are routed on M2 to M7, so the straps above M7
-take no signal tracks. Over each SRAM, M5 straps cross the macro's M4
-supply stripes and land on the M8 straps above. All supply pins are
-joined by global connection, and the flow checks every instance.
+VDD and VSS run from the M1 and M2 rails through M5 and M8 straps to
+M9 straps, which are the block's supply pins. Signals are routed on M2
+to M7, so M8 and M9 carry the supplies alone and are as dense as the
+drop needs, while every M5 strap takes signal tracks. Over each SRAM,
+M5 straps cross the macro's M4 supply stripes and land on the M8
+straps above. All supply pins are joined by global connection, and the
+flow checks every instance.
+
+5.1 Current
+-----------
+
+The grid is sized for the workload of sign-off's power check on run
+``6_final.cd07a3b439cfc2a9``, at TT and 0.7 V. Each SRAM draws its
+Liberty power plus the 3.0 mW that the sign-off limits add to every
+SRAM instance. The currents are listed in the following table.
+
+========================================  ================
+Quantity                                  Value
+========================================  ================
+Total power                               87.9 mW
+Standard cells                            31.7 mW
+SRAMs, nine                               56.3 mW
+One SRAM                                  6.2 to 6.4 mW
+Current per rail                          125.6 mA
+One SRAM, worst                           9.2 mA
+Cells, mean over occupied 5.4 um tiles    1.5 uA/um2
+Cells, worst 5.4 um tile                  6.1 uA/um2
+========================================  ================
+
+5.2 Resistance
+--------------
+
+The kit gives the routing layers' resistance per micron at minimum
+width and each via layer's per cut. Per square and per cut they are
+listed in the following table. The kit has no value for M8 and M9, and
+sign-off's IR check takes M7's for both.
+
+=====  ===============  =====  ============
+Layer  Ohm per square   Via    Ohm per cut
+=====  ===============  =====  ============
+M1     1.268            V1     17.2
+M2     0.832            V2     17.2
+M4     0.487            V3     17.2
+M5     0.463            V4     11.8
+M6     0.380            V5     11.8
+M7     0.401            V6     8.2
+M8     0.401            V7     8.2
+M9     0.401            V8     6.3
+=====  ===============  =====  ============
+
+5.3 Drop Budget
+---------------
+
+Sign-off allows a static drop of 3% of the supply, 21 mV, on each rail,
+and feeds each net over the whole length of its M9 straps, so M9 itself
+drops nothing in the check. The grid is sized for 2.4% (16.8 mV), which
+leaves 4.2 mV for the cells to move in later runs. The budget is shared
+out along two paths: from a rail in the worst 5.4 um tile of cells, and
+from output_buffer, the smallest SRAM (16.72 x 21.6 um, 28 stripes of
+each supply), at 9.2 mA.
+
+A strap that collects a current J per micron and is fed at both ends of
+a span L drops J R L^2 / 8, where R is its resistance per micron. A
+rail end beyond the last strap drops J R L^2 / 2. Every M1 rail lies
+under an M2 rail of the same width, and the two are taken in parallel
+(27.9 ohm/um). The shares and the drop of the grid in section 5.4 are
+listed in the following table.
+
+========================  ===============================  ==========  ==========
+Element                   Sized by                         Share (mV)  Drop (mV)
+========================  ===============================  ==========  ==========
+Cells: M1 and M2 rails    3.3 uA/um, straps 5.4 um apart   4.0         0.34
+Cells: rail ends          M5 strap within 2.7 um of edge   4.0         1.9
+Cells: M2 to M5 stack     20.2 ohm, 17.8 uA                2.0         0.36
+Cells: M5 straps          3.86 ohm/um, 33 uA/um, 10.8 um   3.0         1.85
+Cells: M5 to M8 stack     4.70 ohm, 356 uA                 3.0         1.67
+Cells: M8 straps          0.251 ohm/um, 66 uA/um, 10.8 um  4.0         0.24
+Cells: M8 to M9 vias      0.032 ohm, 0.71 mA               0.8         0.02
+SRAM: M4 stripes          5.07 ohm/um, 0.33 mA, 1.35 um    2.5         1.12
+SRAM: M4 to M5 vias       1.69 ohm, 168 in parallel        0.5         0.09
+SRAM: M5 straps           1.135 ohm/um, 71 uA/um, 10.8 um  3.0         1.17
+SRAM: M5 to M8 stacks     0.94 ohm, 12 in parallel         3.0         0.72
+SRAM: M8 straps           0.274 mA/um over the SRAM        6.0         1.00
+SRAM: M8 to M9 vias       0.032 ohm, 4 in parallel         1.8         0.07
+========================  ===============================  ==========  ==========
+
+The rail ends set the M5 pitch. The output ports' buffers stand in the
+easternmost column, and in the previous grid the last M5 strap lay
+7.5 um from the east core edge, where the rails alone dropped 14.6 mV.
+At 5.4 um pitch and 2.7 um offset, no rail end is longer than 2.7 um.
+The M5 straps then set the M8 pitch, and the M8 straps, which collect
+an SRAM's whole current, set the M9 pitch. Each path stays under 7 mV,
+because M8 and M9 cost no signal track and are made as dense as the
+deck allows.
+
+5.4 Grid
+--------
 
 The grid is listed in the following table.
 
@@ -160,23 +252,61 @@ Layer  Use                         Width  Spacing  Pitch  Offset
 =====  ==========================  =====  =======  =====  ======
 M1     Rails, every row            0.018  n/a      0.54   0
 M2     Rails, every row            0.018  n/a      0.54   0
-M5     Core straps                 0.120  0.072    10.8   2.7
-M5     Straps over each SRAM       0.120  0.072    5.4    1.35
-M8     Straps                      0.600  0.400    21.6   5.4
-M9     Straps and supply pins      1.600  0.800    21.6   5.4
+M5     Core straps                 0.120  0.072    5.4    2.7
+M5     Straps over each SRAM       0.408  0.072    2.7    0.675
+M8     Straps                      1.600  1.000    10.8   2.7
+M9     Straps and supply pins      1.600  1.000    10.8   2.7
 =====  ==========================  =====  =======  =====  ======
 
-Dimensions are in um. The rails reach the M5 straps through stacked
-vias on M2 to M5, and the M5 straps reach M8 through stacks on M5 to
-M8. The M5 to M8 stacks use a cut pitch of 0.078 um, because the
-default via arrays break the 45 nm spacing of the V6 cuts, and the M8
-to M9 vias use 0.114 um. The complete sign-off run of route
-``5_route.19c2257cf08cbb28`` found 88 markers of M6.W.2 (the maximum
-vertical width of M6, 640 nm) on the grid's M6 shapes of these stacks:
-with M8 straps 0.8 um wide, each stack's M6 landing was 0.756 um tall.
-The M8 straps are now 0.6 um wide, and a floorplan run with them gave
-M6 shapes in the stacks of at most 0.600 um (426 stacks, read from the
-floorplan database).
+Dimensions are in um. The via arrays are listed in the following table.
+
+============  =========  ===========  ==============================
+Connection    Cut pitch  Array limit  Cuts per cut layer
+============  =========  ===========  ==============================
+M1 to M2      default    none         along the whole rail
+M2 to M5      default    none         V2 3, V3 2, V4 2
+M4 to M5      default    none         V4 7 over the SRAMs
+M5 to M8      0.078      6 rows       6 in the core, 30 over SRAMs
+M8 to M9      0.114      none         196
+============  =========  ===========  ==============================
+
+The M6 landing of a stack from M5 to M8 is as tall as its cut array,
+and M6.W.2 allows 640 nm. With six rows at most, the landings are
+0.444 um tall under the 1.6 um M8 straps. The cut pitch of 0.078 um
+keeps the V6 cuts apart by more than the deck's 45 nm, and 0.114 um
+does the same for V8 (57 nm). VDD and VSS straps on M8 and M9 are
+1.0 um apart, the spacing that the technology LEF asks between wires
+1 um wide or more.
+
+The SRAM grid keeps the core grid 1.0 um from each macro. At 2.0 um,
+the core M5 straps ended on the row boundary under the SRAMs, pdngen
+removed the stacks onto the last rail there (PDN-0195), and the top row
+beneath the variable-message SRAMs was fed along its rails alone.
+
+5.5 Results
+-----------
+
+The grid was built afresh on the routed database of run
+``6_final.cd07a3b439cfc2a9``, with the cells and signal wires left in
+place, and sign-off's power and IR checks were run on it. The static
+drop is listed in the following table.
+
+=====  =======================  =======================
+Rail   Previous grid            This grid
+=====  =======================  =======================
+VDD    35.8 mV, 5.11%           4.5 mV, 0.65%
+VSS    39.7 mV, 5.68%           4.9 mV, 0.71%
+=====  =======================  =======================
+
+The worst drop of the previous grid was at output_buffer, and that of
+this grid is at clock buffers beside the check-state SRAM and on the
+north edge. The SRAMs now drop 0.9 to 3.9 mV. The maps show the VSS
+drop of every cell pin from 0 to 3%, ticks every 0.5%, with each SRAM
+in the colour of its own node.
+
+.. image:: images/ir_vss_before.png
+
+.. image:: images/ir_vss_after.png
 
 6. Placement
 ============
