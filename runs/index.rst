@@ -31,6 +31,7 @@ sign-off of 5_route.19c2257     GDS          -17.6      n/a         -2.2 FF    0
 5_eco.8c84d02c7bd51742          ECO          -3.5 X     -3.5 X      -6.4 X FF  0        lost       93,022    11,844
 5_eco.51760c919d2f4290          ECO          -3.5 X     -3.5 X      -6.4 X FF  0        0 router   93,022    11,844
 sign-off of 6_final.cd07a3b     GDS          -3.3       n/a         -6.4 FF    0        0          93,022    11,844
+3_place.dcfa71f74099543d        placement    +3.9       0           not run    0 GR     0 grid     84,843    11,051
 ==============================  ===========  =========  ==========  =========  =======  =========  ========  ========
 
 Runs marked void were made from a netlist in which synthesis had dropped
@@ -55,6 +56,11 @@ extraction in a session of its own. The last row is the complete
 sign-off run on the rebuilt database, whose figures are also in
 ``signoff.csv``.
 
+The last row is the placement with the power grid sized for the static
+drop limit (``grid_ir.rst``). Its overflow is from a global route of
+the placed database, and its DRC figure is sign-off's drc check of the
+floorplan database, which holds the grid, the macros and the taps.
+
 2. Records
 ==========
 
@@ -75,3 +81,4 @@ The runs that decided something have a record of their own:
 * ``clock_tree_balance.rst``: why the clock tree's delay strings are
   trimmed twice around the SRAMs and its early leaves padded.
 * ``full_a37c9c3.rst``: the run with the ECO stage and its sign-off.
+* ``grid_ir.rst``: the power grid sized for the static drop limit.
