@@ -206,7 +206,7 @@ drops nothing in the check. The grid is sized for 2.4% (16.8 mV), which
 leaves 4.2 mV for the cells to move in later runs. The budget is shared
 out along two paths: from a rail in the worst 5.4 um tile of cells, and
 from output_buffer, the smallest SRAM (16.72 x 21.6 um, 28 stripes of
-each supply), at 9.2 mA.
+each supply), taken at the largest SRAM current of 9.2 mA.
 
 A strap that collects a current J per micron and is fed at both ends of
 a span L drops J R L^2 / 8, where R is its resistance per micron. A
@@ -219,7 +219,7 @@ listed in the following table.
 Element                   Sized by                         Share (mV)  Drop (mV)
 ========================  ===============================  ==========  ==========
 Cells: M1 and M2 rails    3.3 uA/um, straps 5.4 um apart   4.0         0.34
-Cells: rail ends          M5 strap within 2.7 um of edge   4.0         1.9
+Cells: rail ends          M5 strap within 2.7 um of edge   as above    1.9
 Cells: M2 to M5 stack     20.2 ohm, 17.8 uA                2.0         0.36
 Cells: M5 straps          3.86 ohm/um, 33 uA/um, 10.8 um   3.0         1.85
 Cells: M5 to M8 stack     4.70 ohm, 356 uA                 3.0         1.67
@@ -238,9 +238,9 @@ easternmost column, and in the previous grid the last M5 strap lay
 7.5 um from the east core edge, where the rails alone dropped 14.6 mV.
 At 5.4 um pitch and 2.7 um offset, no rail end is longer than 2.7 um.
 The M5 straps then set the M8 pitch, and the M8 straps, which collect
-an SRAM's whole current, set the M9 pitch. Each path stays under 7 mV,
-because M8 and M9 cost no signal track and are made as dense as the
-deck allows.
+an SRAM's whole current, set the M9 pitch. Both paths stay under 7 mV,
+well inside their shares, because M8 and M9 take no signal track and
+cost nothing when made dense.
 
 5.4 Grid
 --------
