@@ -33,6 +33,7 @@ coverage:
 
 # ---------------------------------------------------------------- flow
 include flow/flow.mk
+include flow/views.mk
 -include murphi/model.mk
 
 early: place
@@ -41,19 +42,20 @@ early: place
 # ---------------------------------------------------------------- sign-off
 include scripts/checks.mk
 
-# Every stage from synthesis to GDS, then the full sign-off run and the
-# project's own checks. A failing sign-off item does not stop the own
-# checks, and the target fails if either failed.
+# Every stage from synthesis to GDS and the hand-off views, then the full
+# sign-off run, which compares the committed views, and the project's own
+# checks. A failing sign-off item does not stop the own checks, and the
+# target fails if either failed.
 # SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv.
 SIGNOFF_ARGS ?=
 
-signoff: flow
+signoff: flow views
 	status=0; \
 	signoff run $(CONFIG) -j $(CORES) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	exit $$status
 
-record: flow
+record: flow views
 	signoff run $(CONFIG) -j $(CORES) --record
 
 # ---------------------------------------------------------------- continuous integration

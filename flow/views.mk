@@ -1,0 +1,61 @@
+# ----------------------------------------------------------------------------
+# views.mk : hand-off views of the final macro
+# ----------------------------------------------------------------------------
+
+VIEWS_DIR     := $(FLOW_BUILD)/views
+VIEWS_MODES   := func shift capture
+VIEWS_CORNERS := SS TT FF
+VIEWS_RUN     := openroad -no_init -no_splash -threads 4 -exit
+VIEWS_PYTHON  ?= $(or $(PYTHON_EXE),python3)
+VIEWS_INPUTS  := flow/setup.tcl flow/corners.tcl flow/views.tcl flow/views_timing.tcl flow/views_edges.py flow/views_ports.py \
+                 constraints/func.sdc constraints/shift.sdc constraints/capture.sdc
+VIEWS_HASH    := $(shell (echo $(FINAL_HASH); cat $(VIEWS_INPUTS)) | sha256sum | cut -c1-16)
+VIEWS_STAMP   := $(FLOW_BUILD)/7_views.$(VIEWS_HASH).stamp
+
+.PHONY: views views-summary views-check
+
+views: $(VIEWS_STAMP)
+
+# ================================================================ views
+# The kit's extraction rules have one process corner, so every corner's
+# SPEF is the one extraction that sign-off also reads at SS, TT and FF.
+# Each Liberty model is written in a session with one corner loaded, since
+# with several the fast model takes the slow clock-to-output.
+$(VIEWS_STAMP): $(FINAL_STAMP) $(if $(wildcard $(VIEWS_DIR)/summary.txt),,flow-force)
+	rm -rf $(VIEWS_DIR)
+	mkdir -p $(VIEWS_DIR)/spef $(VIEWS_DIR)/sdc $(FLOW_LOGS)
+	ln -s ../6_final.gds $(VIEWS_DIR)/alcester_ldpc.gds
+	ln -s ../../6_final_slow.spef $(VIEWS_DIR)/spef/alcester_ldpc_SS.spef
+	ln -s ../../6_final_slow.spef $(VIEWS_DIR)/spef/alcester_ldpc_TT.spef
+	ln -s ../../6_final_fast.spef $(VIEWS_DIR)/spef/alcester_ldpc_FF.spef
+	cp constraints/func.sdc constraints/shift.sdc constraints/capture.sdc $(VIEWS_DIR)/sdc/
+	$(VIEWS_RUN) flow/views.tcl > $(FLOW_LOGS)/7_views.log 2>&1 || { tail -20 $(FLOW_LOGS)/7_views.log; false; }
+	$(VIEWS_PYTHON) flow/views_edges.py $(VIEWS_DIR)/alcester_ldpc.gds $(VIEWS_DIR)/summary_edges.txt \
+	    > $(FLOW_LOGS)/7_views_edges.log 2>&1 || { tail -20 $(FLOW_LOGS)/7_views_edges.log; false; }
+	for mode in $(VIEWS_MODES); do \
+	    for corner in $(VIEWS_CORNERS); do \
+	        log=$(FLOW_LOGS)/7_views_$${mode}_$${corner}.log; \
+	        MODE=$$mode CORNER=$$corner $(VIEWS_RUN) flow/views_timing.tcl > $$log 2>&1 || { tail -20 $$log; exit 1; }; \
+	        test -s $(VIEWS_DIR)/alcester_ldpc_$${mode}_$${corner}.lib || { echo "no model in $$log"; exit 1; }; \
+	    done; \
+	done
+	$(VIEWS_PYTHON) flow/views_ports.py $(VIEWS_DIR)/summary_ports.txt $(VIEWS_DIR)/alcester_ldpc_*.lib > /dev/null
+	{ echo "Hand-off views of $(FLOW_DESIGN), 6_final.$(FINAL_HASH), views $(VIEWS_HASH)"; echo; \
+	  cat $(VIEWS_DIR)/summary_layout.txt; echo; \
+	  echo "Metal clearance to each die edge"; cat $(VIEWS_DIR)/summary_edges.txt; echo; \
+	  for corner in $(VIEWS_CORNERS); do cat $(VIEWS_DIR)/summary_func_$$corner.txt; done; echo; \
+	  echo "Port timing of the Liberty models"; cat $(VIEWS_DIR)/summary_ports.txt; } > $(VIEWS_DIR)/summary.txt
+	rm -f $(FLOW_BUILD)/7_views.*.stamp
+	touch $@
+
+views-summary: views
+	@cat $(VIEWS_DIR)/summary.txt
+
+# ================================================================ comparison
+# The macro's Liberty and LEF in place of the block, against the flat block
+# with its SPEF, both under func.sdc at SS.
+views-check: views
+	mkdir -p build/views_check
+	STEP=flat $(VIEWS_RUN) flow/views_check.tcl > build/views_check/flat.log 2>&1 || { tail -20 build/views_check/flat.log; false; }
+	STEP=model $(VIEWS_RUN) flow/views_check.tcl > build/views_check/model.log 2>&1 || { tail -20 build/views_check/model.log; false; }
+	cat build/views_check/ports.txt
