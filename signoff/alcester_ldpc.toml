@@ -62,3 +62,13 @@ scheme = "other"
 from   = ["rst_n"]
 modes  = ["shift", "capture"]
 reason = "in test_mode reset_sync is bypassed, so the tester drives the reset tree from rst_n directly"
+
+# ---------------------------------------------------------------- hand-off views
+# The abstract and the timing models handed to the controller, from 'make views'.
+[[rebuilt]]
+committed = "views/alcester_ldpc.lef"
+built     = "build/alcester_ldpc/views/alcester_ldpc.lef"
+
+[[rebuilt]]
+committed = "views/alcester_ldpc_*.lib"
+built     = "build/alcester_ldpc/views/alcester_ldpc_*.lib"
