@@ -53,9 +53,14 @@ views-summary: views
 
 # ================================================================ comparison
 # The macro's Liberty and LEF in place of the block, against the flat block
-# with its SPEF, both under func.sdc at SS.
+# with its SPEF, both under func.sdc at SS, with the input drivers of
+# func.sdc and without them.
 views-check: views
 	mkdir -p build/views_check
-	STEP=flat $(VIEWS_RUN) flow/views_check.tcl > build/views_check/flat.log 2>&1 || { tail -20 build/views_check/flat.log; false; }
-	STEP=model $(VIEWS_RUN) flow/views_check.tcl > build/views_check/model.log 2>&1 || { tail -20 build/views_check/model.log; false; }
-	cat build/views_check/ports.txt
+	for variant in signoff ideal; do \
+	    for step in flat model; do \
+	        log=build/views_check/$${step}_$${variant}.log; \
+	        STEP=$$step VARIANT=$$variant $(VIEWS_RUN) flow/views_check.tcl > $$log 2>&1 || { tail -20 $$log; exit 1; }; \
+	    done; \
+	done
+	cat build/views_check/ports_signoff.txt build/views_check/ports_ideal.txt
