@@ -1,0 +1,476 @@
+=====================================
+Alcester-LDPC Integration
+=====================================
+
+1. Design
+=========
+
+Alcester-LDPC is delivered to the SSD controller as one flat hard macro,
+``alcester_ldpc``, with its own clock tree, power grid and nine SRAMs.
+The controller places eight instances, one for each pair of flash
+channels. Soft reads enter on the west edge from the soft-read buffer,
+hard decisions leave on the east edge, and clock, reset and scan pins
+are on the south edge.
+
+Every figure in this document names the run that made it. Layout and
+model figures come from ``make views`` (stamp
+``7_views.0d22ff6dbf9c430b``) on the final database
+``6_final.cd07a3b439cfc2a9``, and sign-off figures from the complete
+sign-off run on the same database, recorded in the run record Full Run
+with the ECO Stage. The SRAMs have typical views only, which every
+corner reads, so every timing, power and IR figure that involves an
+SRAM is an estimate. The layout and model figures are refreshed from
+the next final database by::
+
+    make views-summary
+
+which rebuilds the views when the database or their scripts have
+changed and prints the summary of section 11.
+
+1.1 Deliverables
+----------------
+
+``make views`` writes the views listed in the following table into
+``build/alcester_ldpc/views``. The abstract and the Liberty models are
+also committed under ``views/``, and sign-off compares the committed
+copies with the ones just built.
+
+=================================  =============================================
+File                               Content
+=================================  =============================================
+alcester_ldpc.lef                  Abstract: size, pins, obstructions
+alcester_ldpc_MODE_CORNER.lib      Timing model, modes func, shift and capture,
+                                   corners SS, TT and FF
+alcester_ldpc.gds                  Layout, streamed with the kit's layer map
+alcester_ldpc.v                    Netlist without fill and tap cells
+alcester_ldpc_physical.v           Netlist with fill, tap and supply pins
+spef/alcester_ldpc_CORNER.spef     Extracted parasitics, SS, TT and FF
+sdc/MODE.sdc                       Constraints of each mode as signed off
+summary.txt                        Figures of this document
+=================================  =============================================
+
+The kit's extraction rules have one process corner, so the three SPEF
+files hold the same extraction, which sign-off also reads at every
+corner. The mode SDC files count the port budgets from the block's mean
+clock arrival through the sign-off tool's SDC helper, which they source,
+so they are read with the flat block and that helper.
+
+The GDS holds the four SRAM masters (fakeram_256x128, fakeram_256x64,
+fakeram7_64x256 and fakeram7_128x64) as empty cells, without shapes,
+because the kit has abstracts of them but no layout. The SRAM layouts
+must be merged into these cells, by name, before the controller's GDS is
+checked.
+
+2. Instance
+===========
+
+2.1 Size and orientation
+------------------------
+
+The outline and the core are listed in the following table.
+
+==========================  ==================================
+Quantity                    Value
+==========================  ==================================
+Outline (die)               284.526 x 144.720 um
+Area                        41,176.6 um2
+Core                        280.206 x 140.400 um at 2.160, 2.160
+Signal routing layers       M2 to M7
+Supply pins                 M9
+==========================  ==================================
+
+The instance may be placed in R0 or MX. Both keep the input stream on
+the west edge and the output stream on the east edge, and MX moves the
+south pins to the north edge. MY and R180 would turn the streams
+around and are not used.
+
+Every signal pin lies on a routing track at 0.012 + k x 0.048 um from
+the instance's origin (M4 pins in y, M5 pins in x). The origin must be
+chosen so that these fall on the controller's own M4 and M5 tracks. The
+height is an exact multiple of the pitch (3,015 tracks), so in MX the
+pins sit at 0.036 + k x 0.048 um from the mirrored origin. The M9 supply
+straps repeat every 21.6 um and must line up with the controller's M9
+grid (section 6).
+
+2.2 Neighbours
+--------------
+
+The soft-read buffer abuts the west edge. The macro keeps every shape
+that does not belong to a pin clear of its edges by the distances in
+section 7, so the neighbour needs only its own layer spacing from the
+edge. Its stream outputs must arrive on M4 at the positions of section
+4, either by abutting pins on the same tracks or through a channel of
+its own.
+
+The east edge faces a routing channel that takes the 68 output-stream
+wires on M4 to the controller's host side. The macro sets no width for
+it. The south pins are reached from the controller's clock, reset and
+test networks, and the north edge carries no pins.
+
+3. Clock
+========
+
+3.1 Insertion delay
+-------------------
+
+Every register and every SRAM is clocked from the clk pin through the
+macro's own tree. The arrivals at the 11,327 sinks, from an ideal edge
+at the clk pin, are listed in the following table. The derated figures
+carry the sign-off derates (cell and net delays 0.95 early and 1.05
+late) and bound the arrivals that sign-off used. The Liberty models
+carry the earliest and latest arrival without derates, as
+min_clock_tree_path and max_clock_tree_path of the clk pin.
+
+=======  ==========  ==========  ==========  ================  ================
+Corner   Earliest    Latest      Mean        Earliest derated  Latest derated
+=======  ==========  ==========  ==========  ================  ================
+SS       435.1       549.2       481.3       413.3             576.7
+TT       313.1       414.8       350.8       297.5             435.5
+FF       242.5       337.7       273.5       230.4             354.6
+=======  ==========  ==========  ==========  ================  ================
+
+Times are in ps, from ``make views`` (``7_views.0d22ff6dbf9c430b``).
+Sign-off drove the clk pin from a BUFx4 (the input driver of func.sdc),
+whose delay and slew raise the arrivals, and gave a clock latency of
+522 ps at SS.
+
+The controller's tree must deliver the clk edge to each instance ahead
+of the controller's own registers by about the mean insertion delay, so
+that the port timing of section 5 holds. The macro's port budgets are
+counted from the register nearest that mean.
+
+3.2 Clock pin
+-------------
+
+The clk pin is a single M5 pin on the south edge. It has a capacitance
+of 15.9 fF in the SS model. The macro's tree was balanced for a
+BUFx4-class driver at the pin, and a weaker driver adds its slew to
+every sink's arrival.
+
+4. Pins
+=======
+
+4.1 Signal pins
+---------------
+
+The signal pins are listed by edge in the following table. Positions
+are the pin centres along the edge, from the instance's origin, in R0.
+Each pin is 0.024 um wide and reaches 0.084 um into the outline.
+
+===============  ===  =====  =====  =====  ============================
+Port             Dir  Pins   Edge   Layer  Position (um)
+===============  ===  =====  =====  =====  ============================
+s_axis_tdata     in   72     west   M4     y 68.796 to 75.996
+s_axis_tuser     in   1      west   M4     y 69.564
+s_axis_tlast     in   1      west   M4     y 75.900
+s_axis_tvalid    in   1      west   M4     y 73.980
+s_axis_tready    out  1      west   M4     y 70.620
+m_axis_tdata     out  64     east   M4     y 69.276 to 75.612
+m_axis_tuser     out  1      east   M4     y 72.828
+m_axis_tlast     out  1      east   M4     y 69.180
+m_axis_tvalid    out  1      east   M4     y 73.980
+m_axis_tready    in   1      east   M4     y 72.732
+clk              in   1      south  M5     x 127.356
+scan_in          in   8      south  M5     x 127.452 to 128.124
+rst_n            in   1      south  M5     x 141.756
+scan_out         out  8      south  M5     x 141.852 to 142.716
+test_mode        in   1      south  M5     x 142.044
+scan_en          in   1      south  M5     x 142.524
+===============  ===  =====  =====  =====  ============================
+
+The edges hold 76 pins (west), 68 (east) and 20 (south). The bus bits
+interleave along the edge, and the order of every bit is in the LEF.
+
+In the GDS, the drawn metal of each signal pin stops short of the edge,
+by 0.060 um on the west edge, 0.066 um on the east edge and 0.016 um on
+the south edge, and only the pin purpose (datatype 251 of M4 and M5)
+reaches the edge itself. A wire of the controller must therefore reach
+the inner end of the pin, 0.084 um into the outline, to overlap the
+drawn metal in the merged layout.
+
+4.2 Supply pins
+---------------
+
+VDD and VSS are 13 straps each on M9, 1.6 um wide, from y 2.151 to
+142.569 um, as listed in the following table.
+
+======  =====  ==============================  ========
+Net     Layer  Left edges (um)                 Pitch
+======  =====  ==============================  ========
+VDD     M9     9.16, 30.76, ... 268.36         21.6 um
+VSS     M9     6.76, 28.36, ... 265.96         21.6 um
+======  =====  ==============================  ========
+
+Each strap must be met by the controller's supply over its length (by
+V9 to the pad layer, or by M9 of the controller where it runs on the
+same tracks).
+
+5. Port Timing
+==============
+
+5.1 Budgets
+-----------
+
+The block was signed off with the port budgets listed in the following
+table, in func mode at 0.888 ns with 27 ps of setup and 8 ps of hold
+uncertainty. They count from the clock arrival at the register nearest
+the mean arrival of section 3.1, not from the clk pin. Every input was
+driven by a BUFx4 and every output loaded with 10 fF.
+
+=====================================  =========  =====================  =====
+Ports                                  Direction  Delay (ps), max / min  Edge
+=====================================  =========  =====================  =====
+s_axis tdata, tuser, tlast, tvalid     input      355 / 0                west
+s_axis_tready                          output     445 / 0                west
+m_axis tdata, tuser, tlast, tvalid     output     445 / 0                east
+m_axis_tready                          input      355 / 0                east
+rst_n, scan_in                         input      355 / 0                south
+scan_out                               output     445 / 0                south
+=====================================  =========  =====================  =====
+
+In shift and capture the period is 5.0 ns and every budget is 2,000 ps
+maximum and 0 minimum. rst_n reaches reset_sync under a bound of two
+periods (1,776 ps) in func and one period in shift and capture, and its
+release has no removal check, since reset_sync resolves it.
+
+5.2 Requirements at the clk pin
+-------------------------------
+
+The Liberty models give the same timing from the clk pin, which the
+controller times against its own clock arrival at that pin. The worst
+requirement of each port group in func mode is listed in the following
+table. A setup time is the latest arrival before the clk edge at the
+pin (negative: after it), a hold time is how long after the edge the
+input must stay, and the clock-to-output range is taken at 10 fF.
+
+===============  ===========  ===========  ===========  ===========  ===========  ===========
+Ports            Setup SS     Hold SS      Setup TT     Hold TT      Setup FF     Hold FF
+===============  ===========  ===========  ===========  ===========  ===========  ===========
+s_axis_tdata     -116.4       358.2        -99.8        263.1        -83.7        204.1
+s_axis_tuser     -58.8        342.4        -22.7        246.9        3.2          188.1
+s_axis_tlast     -84.6        354.1        -41.9        255.7        -12.6        197.9
+s_axis_tvalid    -57.8        331.5        -23.2        239.5        1.8          182.7
+m_axis_tready    -256.9       390.9        -193.3       280.9        -153.0       213.0
+scan_in          -178.4       401.4        -169.7       284.5        -145.6       214.6
+rst_n            -465.0                    -324.3                    -244.2
+===============  ===========  ===========  ===========  ===========  ===========  ===========
+
+The clock-to-output times are listed in the following table.
+
+===============  ==================  ==================  ==================
+Ports            SS                  TT                  FF
+===============  ==================  ==================  ==================
+m_axis_tdata     824.5 to 879.7      578.7 to 623.2      438.0 to 477.0
+m_axis_tuser     848.0 to 853.7      590.2 to 592.7      442.4 to 443.0
+m_axis_tlast     852.1 to 859.0      593.3 to 596.2      445.0 to 445.8
+m_axis_tvalid    854.6 to 857.4      596.8 to 599.2      447.7 to 451.0
+s_axis_tready    758.2 to 777.3      534.4 to 540.1      404.8 to 406.2
+scan_out         722.8 to 877.3      509.8 to 646.8      385.5 to 511.6
+===============  ==================  ==================  ==================
+
+Times are in ps, from the models of ``make views`` (``7_views.0d22ff6dbf9c430b``),
+written with the sign-off derates and without an input driver. The long
+hold times and clock-to-output times are the insertion delay of section
+3.1 seen from the pin: a controller whose tree reaches the instance's
+clk pin about one mean insertion delay before its own registers sees
+the budgets of section 5.1.
+
+5.3 Model accuracy
+------------------
+
+The models were compared at SS with the flat block, under the same port
+budgets (run record Hand-off Views against the Flat Block). They are
+optimistic by the margins listed in the following table, which the
+controller must add to the models' slack until the views are corrected.
+
+=====================  ===================  ===================
+Ports                  Setup margin (ps)    Hold margin (ps)
+=====================  ===================  ===================
+Inputs                 38                   52
+scan_out               45                   87
+s_axis_tready          41                   139
+m_axis                 46                   205
+=====================  ===================  ===================
+
+The models leave out the 5% derates that sign-off applied, and each
+output has one clock-to-output table, that of its latest path, which
+the controller's hold analysis also reads. Only SS was compared, and the
+same causes apply at TT and FF. Hold at the controller's
+registers that capture m_axis and s_axis_tready must therefore be taken
+from the minimum clock-to-output of the flat block (648 ps at SS for
+m_axis_tvalid from an ideal edge at the clk pin, against 855 ps in the
+model), or from flat timing with the delivered netlist and SPEF.
+
+6. Power
+========
+
+6.1 Supply and IR drop
+----------------------
+
+VDD is 0.7 V at TT. The block's own static IR drop, with every M9 strap
+held at the ideal supply, and the share of the 3% rail budget that it
+leaves to the controller's grid are listed in the following table.
+
+=====  ============================  ==============================  =========================
+Rail   Own static drop               Left to the controller's grid   Run
+=====  ============================  ==============================  =========================
+VDD    5.1% (35.8 mV)                none (over by 2.1 points)       sign-off of 6_final.cd07a3b
+VSS    5.7% (39.7 mV)                none (over by 2.7 points)       sign-off of 6_final.cd07a3b
+=====  ============================  ==============================  =========================
+
+Both rails fail the 3% budget on their own. The worst point is at
+output_buffer.macro in the south-east corner, and the figure is an
+estimate because the SRAMs' currents come from their typical view. The
+grid is being redesigned, and the row is refreshed from the next
+sign-off run.
+
+6.2 Power
+---------
+
+The power of one instance is listed in the following table.
+
+=================================  ===============  ==========================================
+Figure                             Value            Run
+=================================  ===============  ==========================================
+Workload at TT, total              87.9 mW          sign-off of 6_final.cd07a3b (estimate)
+Of it in the SRAMs                 56.3 mW          sign-off of 6_final.cd07a3b (estimate)
+Leakage at TT                      1.23 mW          sign-off of 6_final.cd07a3b
+Standard cells, full decode        34.5 mW          own idle-power check on 6_final.cd07a3b
+Standard cells, idle slot          1.69 mW (4.9%)   own idle-power check on 6_final.cd07a3b
+=================================  ===============  ==========================================
+
+The workload is the testbench's ``+test=workload`` run at 0.888 ns. The
+SRAM power comes from the SRAMs' typical Liberty only, so the total is
+an estimate. The idle figure is the standard-cell power while a
+converged codeword idles out its slot, and leaves the SRAMs out.
+Eight instances at the workload draw an estimated 703.6 mW.
+
+7. Blockages and Keep-outs
+==========================
+
+The abstract obstructs M1 to M9, and the threshold-implant layers, over
+the whole outline from y 0 to 143.924 um, except for the openings
+listed in the following table. The top 0.796 um of the outline holds no
+metal of the macro.
+
+=====  ======================================  ==================================
+Layer  Opening                                 Purpose
+=====  ======================================  ==================================
+M4     x 0 to 0.132, y 68.736 to 76.056        West pins, one pitch around each
+M4     x 284.394 to 284.526, y 69.120 to       East pins
+       75.672
+M5     y 0 to 0.132, x 127.296 to 128.184      clk and scan_in
+M5     y 0 to 0.132, x 141.696 to 142.776      rst_n, test_mode, scan_en,
+                                               scan_out
+M9     Each supply strap                       Supply pins
+=====  ======================================  ==================================
+
+The controller may not route over the macro on any layer, M8 and M9
+included, since the grid uses them. The distance from each edge of the
+outline to the nearest metal of the macro, pins' drawn metal included,
+is listed in the following table (um, from the GDS).
+
+=====  ======  ======  ======  ======
+Layer  West    East    South   North
+=====  ======  ======  ======  ======
+M1     2.160   2.160   2.151   2.151
+M2     0.571   0.103   1.962   0.801
+M3     0.108   0.108   0.091   0.796
+M4     0.060   0.066   0.096   0.984
+M5     2.880   2.934   0.016   0.869
+M6     3.483   2.923   3.264   0.816
+M7     3.494   6.522   7.260   0.805
+M8     3.450   6.478   7.260   6.260
+M9     6.760   14.566  2.151   2.151
+=====  ======  ======  ======  ======
+
+A neighbour may abut any edge. The macro comes closer to the outline
+than the kit's spacing only with the drawn metal of its south pins on
+M5 (0.016 um), so a neighbour's M5 must keep the M5 spacing from the
+south edge where it faces those pins.
+
+8. Reset and Test Mode
+======================
+
+rst_n is asserted asynchronously and released through reset_sync (two
+stages) and a reset tree of two pipeline stages. The latencies in
+cycles of clk, from the interface's section 5 and the reset RTL, are
+listed in the following table. E0 is the first rising edge at which
+rst_n is low, and R0 the first at which it is high again.
+
+==============================  =====================  =====================
+Event                           Functional mode        test_mode = 1
+==============================  =====================  =====================
+Reset tree asserted             after E1               after E1
+s_axis_tready, m_axis_tvalid 0  from the cycle         from the cycle
+                                after E1               after E1
+Reset tree released             after R3               after R1
+s_axis_tready 1                 from the cycle         from the cycle
+                                after R4               after R2
+First beat transferred          at R5                  at R3
+==============================  =====================  =====================
+
+Beats transferred at E0 and E1 can be lost, as can every codeword in
+flight.
+
+test_mode bypasses reset_sync, so that the tester drives the reset tree
+from rst_n through its two pipeline stages only, and changes nothing
+else. scan_en selects the scan input of every scan flop and holds the
+five clock gates open. Both must be held at 0 in functional use, as the
+func constraints assume.
+
+9. Scan
+=======
+
+The macro has eight scan chains of SDFHx1 flops, chain k from
+scan_in[k] to scan_out[k]. Chains 0, 2, 4 and 6 hold 1,414 flops and
+chains 1, 3, 5 and 7 hold 1,415, 11,316 in all, as stitched at
+placement (run record Scan Chains Stitched at Placement). The own scan
+check on the final database found the eight chains of 1,414 or 1,415
+flops intact. The two reset_sync flops are not on a chain.
+
+Shift runs with test_mode and scan_en at 1 and capture with test_mode
+at 1 and scan_en at 0, both at 200 MHz (5.0 ns), with the budgets of
+section 5.1. Sign-off found +2.427 ns of setup at SS in both modes and
+-6 ps of hold at FF, the same hold paths as in func. A full load or
+unload takes 1,415 cycles, 7.08 us at 200 MHz. Every SDFHx1 has only an
+inverted output, so a chain inverts when its flops and inverters add up
+to an odd number; the pattern generator must take each chain's parity
+from the scan check.
+
+10. Latency for the Read Scheduler
+==================================
+
+The first output beat of a codeword is valid a fixed L(B) cycles after
+the cycle in which its last input beat is transferred, where B is the
+codeword's iteration budget. The slot and latency for each budget, from
+the specification's section 6.3, are listed in the following table.
+
+==  ======  ======  ==================
+B   S(B)    L(B)    L(B) at 0.888 ns
+==  ======  ======  ==================
+1   1,862   1,866   1.657 us
+2   3,206   3,210   2.850 us
+3   4,550   4,554   4.044 us
+4   5,894   5,898   5.237 us
+5   7,238   7,242   6.431 us
+6   8,582   8,586   7.624 us
+7   9,926   9,930   8.818 us
+8   11,270  11,274  10.011 us
+==  ======  ======  ==================
+
+The latency holds while the controller accepts all 73 output beats of a
+codeword within one slot. A codeword may end early on convergence, but
+its output still leaves at L(B). A wait at the output port delays the
+codeword and every later slot by the length of the wait.
+
+11. Summary File
+================
+
+``make views-summary`` prints the summary of the last views run: the
+outline and core, the pin counts by edge and layer, each port group's
+edge, layer and span, the metal clearance to each edge, the clock
+insertion at each corner and the port timing of every model. The
+values of sections 2, 3, 4.1 and 5.2 and the clearance table of section
+7 are copied from it. The supply straps of section 4.2 and the
+openings of section 7 are read from the committed LEF.
