@@ -14,7 +14,7 @@ are on the south edge.
 
 Every figure in this document names the run that made it. Layout and
 model figures come from ``make views`` (stamp
-``7_views.0d22ff6dbf9c430b``) on the final database
+``7_views.923b3b44feb63a07``) on the final database
 ``6_final.cd07a3b439cfc2a9``, and sign-off figures from the complete
 sign-off run on the same database, recorded in the run record Full Run
 with the ECO Stage. The SRAMs have typical views only, which every
@@ -129,7 +129,7 @@ TT       313.1       414.8       350.8       297.5             435.5
 FF       242.5       337.7       273.5       230.4             354.6
 =======  ==========  ==========  ==========  ================  ================
 
-Times are in ps, from ``make views`` (``7_views.0d22ff6dbf9c430b``).
+Times are in ps, from ``make views`` (``7_views.923b3b44feb63a07``).
 Sign-off drove the clk pin from a BUFx4 (the input driver of func.sdc),
 whose delay and slew raise the arrivals, and gave a clock latency of
 522 ps at SS.
@@ -268,8 +268,10 @@ s_axis_tready    758.2 to 777.3      534.4 to 540.1      404.8 to 406.2
 scan_out         722.8 to 877.3      509.8 to 646.8      385.5 to 511.6
 ===============  ==================  ==================  ==================
 
-Times are in ps, from the models of ``make views`` (``7_views.0d22ff6dbf9c430b``),
-written with the sign-off derates and without an input driver. The long
+Times are in ps, from the models of ``make views``
+(``7_views.923b3b44feb63a07``), written under the sign-off SDC without
+an input driver. The tool leaves the SDC's derates out of them (section
+5.3). The long
 hold times and clock-to-output times are the insertion delay of section
 3.1 seen from the pin: a controller whose tree reaches the instance's
 clk pin about one mean insertion delay before its own registers sees
@@ -394,8 +396,8 @@ south edge where it faces those pins.
 
 rst_n is asserted asynchronously and released through reset_sync (two
 stages) and a reset tree of two pipeline stages. The latencies in
-cycles of clk, from the interface's section 5 and the reset RTL, are
-listed in the following table. E0 is the first rising edge at which
+cycles of clk, from section 5 of Alcester-LDPC Interface and the reset
+RTL, are listed in the following table. E0 is the first rising edge at which
 rst_n is low, and R0 the first at which it is high again.
 
 ==============================  =====================  =====================
@@ -444,7 +446,8 @@ from the scan check.
 The first output beat of a codeword is valid a fixed L(B) cycles after
 the cycle in which its last input beat is transferred, where B is the
 codeword's iteration budget. The slot and latency for each budget, from
-the specification's section 6.3, are listed in the following table.
+section 6.3 of the specification (Alcester-LDPC Layered Non-Binary LDPC
+Decoder), are listed in the following table.
 
 ==  ======  ======  ==================
 B   S(B)    L(B)    L(B) at 0.888 ns

@@ -31,7 +31,7 @@ sign-off of 5_route.19c2257     GDS          -17.6      n/a         -2.2 FF    0
 5_eco.8c84d02c7bd51742          ECO          -3.5 X     -3.5 X      -6.4 X FF  0        lost       93,022    11,844
 5_eco.51760c919d2f4290          ECO          -3.5 X     -3.5 X      -6.4 X FF  0        0 router   93,022    11,844
 sign-off of 6_final.cd07a3b     GDS          -3.3       n/a         -6.4 FF    0        0          93,022    11,844
-7_views.0d22ff6dbf9c430b        views        n/a        n/a         n/a        n/a      n/a        93,022    11,844
+7_views.923b3b44feb63a07        views        n/a        n/a         n/a        n/a      n/a        93,022    11,844
 ==============================  ===========  =========  ==========  =========  =======  =========  ========  ========
 
 Runs marked void were made from a netlist in which synthesis had dropped

@@ -5,13 +5,13 @@ Hand-off Views against the Flat Block
 1. Run
 ======
 
-``make views`` (stamp ``7_views.0d22ff6dbf9c430b``) wrote the hand-off
+``make views`` (stamp ``7_views.923b3b44feb63a07``) wrote the hand-off
 views from the final database ``6_final.cd07a3b439cfc2a9``, the one
 that the complete sign-off run of the run record Full Run with the ECO
 Stage judged. ``make views-check`` then timed the SS model of func mode
 in a top with one instance, against the flat block with its extracted
 wires, under the same port budgets. Both ran with OpenROAD at 4 threads,
-one corner a session. The views took 11 minutes (one minute for each of
+one corner a session. The views took 10 minutes (one minute for each of
 the nine models) and the comparison 4 minutes.
 
 The views are listed in the following table.
@@ -43,8 +43,8 @@ over the whole outline on each of M1 to M9, over the pins too:
     LAYER M4 ;
      RECT  0 0 284.526 143.924 ;
 
-The router of a top finds no access to a pin under such an obstruction
-(DRT-0073). flow/views.tcl now cuts each signal pin out of its layer
+A pin under such an obstruction is known to be left without access by
+the detailed router's pin access (DRT-0073). flow/views.tcl now cuts each signal pin out of its layer
 with one track pitch (0.048 um) around it, and each M9 supply strap
 exactly, which leaves one opening for each pin group:
 
@@ -125,11 +125,14 @@ setup arc in the model, and the two do not compare.
 
 The model is optimistic at every port. Two causes account for it.
 
-The model leaves out the 5% derates of the SDC. Its min_clock_tree_path
-is 435.1 ps, the earliest arrival without derates, where the derated
-earliest is 413.3 ps. For s_axis_tuser in variant ideal, 5% on its
-capture clock (24 ps) and on its data path (18 ps) come to 42 ps,
-against the 41.3 ps found.
+write_timing_model leaves out set_timing_derate. A func model at SS
+written from the same SDC with its derate lines removed was identical
+to the committed one, line for line after the banner, although the
+session's own setup WNS went from +3.5 to +44.8 ps. Its
+min_clock_tree_path is 435.1 ps, the earliest arrival without derates,
+where the derated earliest is 413.3 ps. For s_axis_tuser in variant
+ideal, 5% on its capture clock (24 ps) and on its data path (18 ps)
+come to 42 ps, against the 41.3 ps found.
 
 Each output has one clock-to-output table, from its latest path, and
 the top's hold analysis reads it too. m_axis_tvalid leaves the flat
@@ -143,9 +146,11 @@ drivers also move the reference register's arrival.
 6. Not done
 ===========
 
-The models were compared at SS in func mode only; TT, FF, shift and
-capture were written but not compared. The margins of the integration
-document's section 5.3 cover SS. Correcting the models, by derating
-them or by writing the minimum clock-to-output, is open. The abstract
+The models do not carry the sign-off derates, which the views were
+meant to have, and no way was found to make write_timing_model apply
+them. They were compared at SS in func mode only; TT, FF, shift and
+capture were written but not compared. The margins in section 5.3 of
+Alcester-LDPC Integration cover SS. Correcting the models, for the derates
+and for the minimum clock-to-output, is open. The abstract
 has not been routed against at a top, and the GDS has not been merged
 with SRAM layouts, which the kit does not have.
