@@ -68,3 +68,9 @@ save_image -width 1200 \
     -display_option {Nets/Power false} \
     -display_option {Nets/Ground false} \
     $build/6_final.png
+# The small one, for the README, shows cells, SRAMs and pins alone.
+save_image -width 600 \
+    -display_option {Nets/Power false} \
+    -display_option {Nets/Ground false} \
+    -display_option {Nets/Signal false} \
+    $build/6_final_small.png
