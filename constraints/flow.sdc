@@ -64,3 +64,11 @@ set_false_path -hold -from [get_ports rst_n] -to $reset_pins
 # scan_en switches only between shift and capture, which both run at 5.0 ns,
 # so its paths are bounded by that period rather than by core_clk.
 set_max_delay 5000 -from [get_ports scan_en]
+
+# ============================================================== test-mode gate
+# In test_mode, rst_n holds m_axis_tvalid and s_axis_tready low through one
+# gate each. These port-to-port paths exist only with test_mode at 1, in
+# shift and capture, whose period is 5.0 ns, and case analysis removes them
+# in func. Left free here, they read as 200 ps setup misses against the
+# func budgets and drew repair onto the handshake paths.
+set_max_delay 5000 -from [get_ports {test_mode rst_n}] -to [get_ports {m_axis_tvalid s_axis_tready}]

@@ -73,6 +73,16 @@ attach_srams final
 # (flow/clock_pad.tcl).
 source flow/clock_pad.tcl
 pad_clock_tree
+
+# ============================================================== late branches
+# After the pads, the input_stream registers on the west edge were the
+# latest sinks, about 38 ps after the mean (tree stage 4_cts.d065bff6188b21b3,
+# estimate at SS), so every input port path to them missed hold and took
+# hold buffers that then cost setup. The latest branches are made faster
+# by buffer flavour (flow/clock_trim.tcl), on the placement estimate.
+source flow/clock_trim.tcl
+set trim_goal 45.0
+trim_clock_skew $reports/4_cts_trim.txt
 report_clock_skew -digits 1 > $reports/4_cts_skew_before_repair.txt
 report_checks -path_delay min_max -format end -group_path_count 20 > $reports/4_cts_before_repair.txt
 

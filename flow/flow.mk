@@ -19,6 +19,7 @@ FLOORPLAN_INPUTS := flow/setup.tcl flow/floorplan.tcl flow/macros.tcl flow/pins.
 PLACE_INPUTS     := flow/setup.tcl flow/place.tcl flow/scan_swap.tcl flow/scan_stitch.tcl flow/report.tcl \
                     flow/report_func.tcl flow/picture.tcl constraints/flow.sdc constraints/func.sdc
 CTS_INPUTS       := flow/setup.tcl flow/corners.tcl flow/cts.tcl flow/clock_balance.tcl flow/sram_clock.tcl flow/clock_pad.tcl \
+                    flow/clock_trim.tcl \
                     flow/report_corner.tcl \
                     constraints/flow.sdc constraints/func.sdc
 ROUTE_INPUTS     := flow/setup.tcl flow/corners.tcl flow/route.tcl constraints/flow.sdc
