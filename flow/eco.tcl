@@ -246,23 +246,86 @@ puts [format "ECO: %d new cells, %d moved or resized, %d new nets, %d wires dest
 global_route -end_incremental -allow_congestion \
     -congestion_report_file $reports/5_eco_congestion.rpt
 
+# Nets that keep their wire lose their guides, so that the router assigns
+# tracks to the rerouted nets alone (1,429 wires in place of 725,526).
 set unwired 0
+set guided 0
 foreach net [$block getNets] {
-    if {![$net isSpecial] && [$net getWire] eq "NULL" && [$net getITermCount] + [$net getBTermCount] > 1} {
+    if {[$net isSpecial]} {
+        continue
+    }
+    if {[$net getWire] ne "NULL"} {
+        $net clearGuides
+    } elseif {[$net getITermCount] + [$net getBTermCount] > 1} {
         incr unwired
+        if {[llength [$net getGuides]]} {
+            incr guided
+        }
     }
 }
-puts "ECO: $unwired nets without a wire before detailed routing"
+puts "ECO: $unwired nets without a wire before detailed routing, $guided of them with guides"
+
+# ============================================================== wires out of reach
+# The router's first pass builds a worker for every tile of the die, and
+# each worker copies the wires in its window. Wires that lie farther than
+# the halo from every guide of a net to be routed are detached for the run
+# and attached again after it, which saved a tenth of the pass's memory.
+# A worker's window is seven GCells (4 um) square, so a wire 6 um from
+# every guide lies outside every window that routes a new net.
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set halo [expr {6 * $dbu}]
+set tile [expr {2 * $dbu}]
+set near [dict create]
+foreach net [$block getNets] {
+    foreach guide [$net getGuides] {
+        set box [$guide getBox]
+        for {set x [expr {([$box xMin] - $halo) / $tile}]} {$x <= ([$box xMax] + $halo) / $tile} {incr x} {
+            for {set y [expr {([$box yMin] - $halo) / $tile}]} {$y <= ([$box yMax] + $halo) / $tile} {incr y} {
+                dict set near "$x $y" 1
+            }
+        }
+    }
+}
+set decoder [odb::dbWireDecoder]
+set detached {}
+foreach net [$block getNets] {
+    set wire [$net getWire]
+    if {[$net isSpecial] || $wire eq "NULL"} {
+        continue
+    }
+    lassign [wire_box $wire $decoder] x0 y0 x1 y1
+    set reached 0
+    for {set x [expr {$x0 / $tile}]} {$x <= $x1 / $tile && !$reached} {incr x} {
+        for {set y [expr {$y0 / $tile}]} {$y <= $y1 / $tile} {incr y} {
+            if {[dict exists $near "$x $y"]} {
+                set reached 1
+                break
+            }
+        }
+    }
+    if {!$reached} {
+        $wire detach
+        lappend detached $net $wire
+    }
+}
+rename $decoder ""
+puts "ECO: [expr {[llength $detached] / 2}] wires detached for detailed routing"
 
 # Iteration 17 of the router rips up every net in its windows: the run
-# stops before it, and a violation left by then stays for sign-off.
-set_thread_count 8
+# stops before it, and a violation left by then stays for sign-off. The
+# first pass needs about as much memory as a full route (30 GB).
 file delete $reports/5_eco_drc.rpt
 detailed_route \
     -output_drc $reports/5_eco_drc.rpt \
     -droute_end_iter 16 \
     -verbose 1
-set_thread_count 4
+
+foreach {net wire} $detached {
+    if {[$net getWire] ne "NULL"} {
+        fail "ECO: the router wired [$net getName], whose wire was detached"
+    }
+    $wire attach $net
+}
 
 set markers 0
 if {[file exists $reports/5_eco_drc.rpt]} {

@@ -81,3 +81,29 @@ proc changed_wires {before after} {
     }
     return $changed
 }
+
+# Bounding box of a wire's points and vias, as {xmin ymin xmax ymax}.
+proc wire_box {wire decoder} {
+    $decoder begin $wire
+    set box {}
+    while {1} {
+        set opcode [$decoder next]
+        if {$opcode == $::odb::dbWireDecoder_END_DECODE} {
+            break
+        }
+        if {$opcode in [list $::odb::dbWireDecoder_POINT $::odb::dbWireDecoder_VIA $::odb::dbWireDecoder_TECH_VIA]} {
+            lassign [$decoder getPoint] x y
+        } elseif {$opcode == $::odb::dbWireDecoder_POINT_EXT} {
+            lassign [$decoder getPoint_ext] x y
+        } else {
+            continue
+        }
+        if {$box eq ""} {
+            set box [list $x $y $x $y]
+        } else {
+            lassign $box x0 y0 x1 y1
+            set box [list [expr {min($x0, $x)}] [expr {min($y0, $y)}] [expr {max($x1, $x)}] [expr {max($y1, $y)}]]
+        }
+    }
+    return $box
+}

@@ -31,6 +31,7 @@ sign-off of 5_route.19c2257     GDS          -17.6      n/a         -2.2 FF    0
 5_eco.8c84d02c7bd51742          ECO          -3.5 X     -3.5 X      -6.4 X FF  0        lost       93,022    11,844
 5_eco.51760c919d2f4290          ECO          -3.5 X     -3.5 X      -6.4 X FF  0        0 router   93,022    11,844
 sign-off of 6_final.cd07a3b     GDS          -3.3       n/a         -6.4 FF    0        0          93,022    11,844
+5_eco incremental (stopped)     ECO          +3.2 S     0 S         +5.2 S     0        stopped    93,071    n/a
 ==============================  ===========  =========  ==========  =========  =======  =========  ========  ========
 
 Runs marked void were made from a netlist in which synthesis had dropped
@@ -75,3 +76,6 @@ The runs that decided something have a record of their own:
 * ``clock_tree_balance.rst``: why the clock tree's delay strings are
   trimmed twice around the SRAMs and its early leaves padded.
 * ``full_a37c9c3.rst``: the run with the ECO stage and its sign-off.
+* ``eco_incremental.rst``: the ECO stage with new cells and rerouting
+  of the touched nets, stopped in the router's first pass. S marks the
+  ECO session's timing before the new wires were drawn.
