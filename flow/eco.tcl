@@ -314,11 +314,13 @@ puts "ECO: [expr {[llength $detached] / 2}] wires detached for detailed routing"
 # Iteration 17 of the router rips up every net in its windows: the run
 # stops before it, and a violation left by then stays for sign-off. The
 # first pass needs about as much memory as a full route (30 GB).
+set_thread_count 8
 file delete $reports/5_eco_drc.rpt
 detailed_route \
     -output_drc $reports/5_eco_drc.rpt \
     -droute_end_iter 16 \
     -verbose 1
+set_thread_count 4
 
 foreach {net wire} $detached {
     if {[$net getWire] ne "NULL"} {
@@ -327,12 +329,13 @@ foreach {net wire} $detached {
     $wire attach $net
 }
 
-set markers 0
-if {[file exists $reports/5_eco_drc.rpt]} {
-    set drc_file [open $reports/5_eco_drc.rpt]
-    set markers [regexp -all -line {^\s*violation type:} [read $drc_file]]
-    close $drc_file
+# The router writes its report even when it is empty.
+if {![file exists $reports/5_eco_drc.rpt]} {
+    fail "ECO: the router wrote no $reports/5_eco_drc.rpt"
 }
+set drc_file [open $reports/5_eco_drc.rpt]
+set markers [regexp -all -line {^\s*violation type:} [read $drc_file]]
+close $drc_file
 set touched [changed_wires $routed_wires [wire_fingerprints]]
 set listing [open $reports/5_eco_touched_nets.txt w]
 puts $listing [join [lsort $touched] "\n"]

@@ -47,6 +47,11 @@ whose cells moved or were resized, so 113 nets had no wire before
 detailed routing (49 new, 56 rewired, 8 that the routed database left
 without a wire).
 
+The stage took about five minutes from its start to the router (half a
+minute of extraction), and the router's pin access took three more on
+eight threads and seven on four. Up to the router's first pass the
+session held 5.3 GB.
+
 3. Detailed routing
 ===================
 
@@ -74,9 +79,9 @@ first pass fit a first pass that found no net with a wire.
 ----------
 
 The first pass builds a worker for every tile of the die, whatever the
-number of nets to route, and its memory rose past 25 GB within three
-minutes in every run. The runs, each stopped at 25 GB, are listed in
-the following table.
+number of nets to route, and its memory rose past 25 GB within four
+minutes in every run that reached it. The runs are listed in the
+following table.
 
 =====  ================================  ========  ==========  ===========
 Run    Change                            Threads   Wires kept  At 10%
@@ -86,19 +91,19 @@ Run    Change                            Threads   Wires kept  At 10%
 3      as 2, MALLOC_ARENA_MAX=2          4         94,222      not reached
 4      wires 20 um from guides detached  8         84,919      16,343 MB
 5      wires 6 um from guides detached   8         51,385      14,964 MB
+6      as 5                              4         51,385      13,806 MB
 =====  ================================  ========  ==========  ===========
 
 Clearing the guides cut track assignment from 418,490 and 307,036 wires
 to 791 and 638. In run 3 the pin access step had not ended after 16
-minutes (3 minutes in the others), and the run was stopped. Detaching
-the wires that lie out of every routing window saved little: run 5
-reached 23,689 MB at 20% of the pass. The first full routing of this
-block took 12,165 MB at 10% of its first pass and 30,104 MB at its peak
-(``5_route.log``), so the pass costs about as much memory as a full
-route, however few nets it routes.
-
-Run 6, with the router on four threads, was under way when this record
-was written.
+minutes (3 minutes on eight threads), and the run was stopped. The
+others were stopped at 25 GB. Detaching the wires that lie out of every
+routing window saved little, and four threads in place of eight only
+slowed the growth: runs 5 and 6 reached 23,689 MB and 22,378 MB at 20%
+of the pass. The first full routing of this block took 12,165 MB at 10%
+of its first pass and 30,104 MB at its peak (``5_route.log``), so the
+pass costs about as much memory as a full route, however few nets it
+routes.
 
 4. Results
 ==========
@@ -137,7 +142,9 @@ checksum of each net's points and vias, with their layers, its length
 and its number of patch rectangles, before and after routing. It was
 seen to fail once on a bad input: with one wire of the routed database
 destroyed, it reported exactly that net. It reads the size of no patch
-rectangle, so a change to a patch alone would go unseen.
+rectangle, so a change to a patch alone would go unseen. The stage
+fails when the router writes no report of its violations, which was
+seen once with the report removed.
 
 The router's first pass on this block needs about as much memory as a
 full route (30 GB), so the stage cannot run beside another flow on this
