@@ -33,6 +33,7 @@ sign-off of 5_route.19c2257     GDS          -17.6      n/a         -2.2 FF    0
 sign-off of 6_final.cd07a3b     GDS          -3.3       n/a         -6.4 FF    0        0          93,022    11,844
 3_place.dcfa71f74099543d        placement    +3.9       0           not run    0 GR     0 grid     84,843    11,051
 7_views.923b3b44feb63a07        views        n/a        n/a         n/a        n/a      n/a        93,022    11,844
+5_eco incremental (stopped)     ECO          +3.2 S     0 S         +5.2 S     0        stopped    93,071    n/a
 ==============================  ===========  =========  ==========  =========  =======  =========  ========  ========
 
 Runs marked void were made from a netlist in which synthesis had dropped
@@ -83,3 +84,6 @@ The runs that decided something have a record of their own:
   trimmed twice around the SRAMs and its early leaves padded.
 * ``full_a37c9c3.rst``: the run with the ECO stage and its sign-off.
 * ``grid_ir.rst``: the power grid sized for the static drop limit.
+* ``eco_incremental.rst``: the ECO stage with new cells and rerouting
+  of the touched nets, stopped in the router's first pass. S marks the
+  ECO session's timing before the new wires were drawn.
