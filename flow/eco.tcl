@@ -92,6 +92,16 @@ foreach net [$block getNets] {
     }
 }
 
+# ============================================================== clock trim
+# The routed tree keeps little of the tree stage's balance, so its latest
+# branches are made faster by buffer flavour against the extracted wires
+# (flow/clock_trim.tcl, run record clock_trim.rst). A flavour swap keeps
+# the outline and pins, so no wire changes; the setup and hold misses it
+# opens are repaired below.
+source flow/clock_balance.tcl
+source flow/clock_trim.tcl
+trim_clock_skew $reports/5_eco_clock_trim.txt
+
 # ============================================================== repair
 # Global routing follows every edit, so that the changed nets get guides.
 # The layers and reserves are those of the routing stage.
