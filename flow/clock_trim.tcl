@@ -116,13 +116,18 @@ proc trim_delay {buffer corner} {
     return [expr {[trim_arrival [get_pins $buffer/Y] $corner] - [trim_arrival [get_pins $buffer/A] $corner]}]
 }
 
-proc trim_clock_skew {report_file} {
+# With placement parasitics (estimate 1), every round estimates them
+# again, since a swapped cell leaves its nets' estimate stale.
+proc trim_clock_skew {report_file {estimate 0}} {
     global trim_goal trim_guard trim_band trim_rounds trim_setup
     set block [ord::get_db_block]
     set report [open $report_file w]
     puts $report [format "%-6s %12s %12s %8s" round "slow ps" "fast ps" swapped]
     set swaps 0
     for {set round 1} {$round <= $trim_rounds + 1} {incr round} {
+        if {$estimate} {
+            estimate_parasitics -placement
+        }
         lassign [trim_state] arrivals under slacks
         set worst 0.0
         foreach corner {slow fast} {

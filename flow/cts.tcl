@@ -81,8 +81,9 @@ pad_clock_tree
 # hold buffers that then cost setup. The latest branches are made faster
 # by buffer flavour (flow/clock_trim.tcl), on the placement estimate.
 source flow/clock_trim.tcl
-set trim_goal 45.0
-trim_clock_skew $reports/4_cts_trim.txt
+set trim_goal 50.0
+trim_clock_skew $reports/4_cts_trim.txt 1
+estimate_parasitics -placement
 report_clock_skew -digits 1 > $reports/4_cts_skew_before_repair.txt
 report_checks -path_delay min_max -format end -group_path_count 20 > $reports/4_cts_before_repair.txt
 
