@@ -23,7 +23,7 @@ CTS_INPUTS       := flow/setup.tcl flow/corners.tcl flow/cts.tcl flow/clock_bala
                     flow/report_corner.tcl \
                     constraints/flow.sdc constraints/func.sdc
 ROUTE_INPUTS     := flow/setup.tcl flow/corners.tcl flow/route.tcl constraints/flow.sdc
-ECO_INPUTS       := flow/setup.tcl flow/corners.tcl flow/eco_extract.tcl flow/eco.tcl flow/eco_wires.tcl \
+ECO_INPUTS       := flow/setup.tcl flow/corners.tcl flow/eco_extract.tcl flow/eco.tcl \
                     flow/clock_balance.tcl flow/clock_trim.tcl constraints/flow.sdc
 FINAL_INPUTS     := flow/setup.tcl flow/corners.tcl flow/final.tcl flow/sram_supplies.tcl flow/def2gds.py \
                     flow/report_corner.tcl \
@@ -106,10 +106,10 @@ $(ROUTE_STAMP): $(CTS_STAMP) $(call flow_missing,5_route.odb)
 	rm -f $(FLOW_BUILD)/5_route.*.stamp
 	touch $@
 
-# Slew, hold and setup misses left by routing are repaired on the routed
-# database against its extracted wires (flow/eco.tcl), and only the touched
-# nets are rerouted. The extraction runs in a session of its own
-# (flow/eco_extract.tcl).
+# The routed clock tree is trimmed and the setup misses left by routing are
+# repaired by threshold-voltage swaps on the routed database, against its
+# extracted wires (flow/eco.tcl). The extraction runs in a session of its
+# own (flow/eco_extract.tcl).
 $(ECO_STAMP): $(ROUTE_STAMP) $(call flow_missing,5_eco.odb)
 	mkdir -p $(FLOW_LOGS)
 	rm -f $(FLOW_BUILD)/5_eco.spef
