@@ -15,10 +15,11 @@ from the output buffer in the south-east corner. Clock, reset and scan
 pins are in the middle of the south edge.
 
 Every figure in this document comes from the flow's runs on the full
-RTL, named by the stamp of the stage that made them:
-``1_synth.69579b1e92407bab``, ``2_floorplan.e570fdc4933f1b57`` and
-``3_place.0d91e7199b362a50``. The SRAM timing views are typical only, so
-timing figures that involve them are estimates.
+RTL, named by the stamp of the stage that made them. Sections 6 to 8
+give the run of commit ``998ae3b`` from synthesis
+``1_synth.266fbc6632a3894a`` to GDS, and section 5 names its own runs.
+The SRAM timing views are typical only, so timing figures that involve
+them are estimates.
 
 2. Core
 =======
@@ -319,30 +320,27 @@ site of padding on each side, repair_design, setup repair and detailed
 placement. Timing is taken at the slow corner with ideal clocks, the
 sign-off derates and uncertainty, and the clock gates in the paths.
 
-The results of run ``3_place.0d91e7199b362a50`` are listed in the
+The results of run ``3_place.f16a9c5be716d7c9`` are listed in the
 following table.
 
 ========================================  ==========================
 Figure                                    Value
 ========================================  ==========================
-Setup WNS, func mode                      +6.3 ps
+Setup WNS, func mode                      +2.2 ps
 Setup TNS, func mode                      0 ps
-Setup WNS before setup repair             -69.9 ps
-Standard cells                            73,434
-Standard-cell area                        10,418 um2
-Utilization, cells and macros             56.7%
-Scan flops (SDFHx1)                       11,265
+Setup WNS before setup repair             -139.1 ps
+Standard cells                            84,928
+Standard-cell area                        11,064 um2
+Utilization, cells and macros             56.5%
+Scan flops (SDFHx1), 8 chains             11,328 (1,416 a chain)
 SLVT share of cells                       0.1%
-Density beneath the banks                 51%
-Density beneath the VM SRAMs              49%
-Density in channels A and B               14%
-Run time: synthesis, floorplan, place     2.5, 1.0, 4.6 min
+Run time: synthesis, floorplan, place     2, 1, 5 min
 ========================================  ==========================
 
-The worst path runs from s_axis_tuser, 355 ps after the clock, through
-nine levels of framing logic to a bit of the discarded-codeword count.
-Setup repair closed the remaining 20 failing endpoints with 72 swaps to
-SLVT and 10 upsizes.
+Before repair the worst path ends at a register behind the decode gate
+(_086723_). The framing paths from s_axis_tuser, which set the worst
+slack of the frozen RTL, reach their registers through at most seven
+levels since the change of finding R15.
 
 Clock tree, hold repair, routing, congestion and IR drop are not run
 at this stage. The SRAMs have only a typical view, so every path
@@ -351,8 +349,7 @@ through them is an estimate.
 After the chains are stitched, every port but clk gets a BUFx4 beside
 its pin (buffer_ports), and the nets between the ports and their
 buffers are kept from repair, so that repair cannot take the buffers
-out; the buffers themselves can be resized. The run above predates the
-port buffers.
+out; the buffers themselves can be resized.
 
 7. Clock Tree
 =============
@@ -375,12 +372,36 @@ while the tree is built. Then:
 4. Leaf buffers whose sinks arrive more than 12 ps before the 90th
    percentile of all sinks get BUFx2 pads ahead of them, in up to four
    rounds (``flow/clock_pad.tcl``).
-5. repair_clock_nets' buffers are swapped to RVT; setup repair and hold
+5. The latest branches are made faster by swapping their buffers one
+   threshold flavour faster, while that narrows the spread of the
+   sinks at SS and FF (``flow/clock_trim.tcl``), so that the
+   input_stream registers on the west edge no longer arrive last.
+6. repair_clock_nets' buffers are swapped to RVT; setup repair and hold
    repair (hold buffers HB1xp67 and HB2xp67, 10 ps margin) run at both
    corners, and the cells are legalized.
 
-``runs/clock_tree_balance.rst`` records why each step is there and
-what it gained.
+The tree stage ``4_cts.9fe72ea74e821d90`` gave the figures in the
+following table, at SS on the placement estimate.
+
+========================================  ==========================
+Figure                                    Value
+========================================  ==========================
+Delay buffers taken out                   2 (16 left)
+Pad buffers                               1,589
+Buffers swapped by the trim               23
+Clock buffers in all                      3,094
+Hold buffers                              2,807
+Mean arrival, func, SS                    561.8 ps
+Spread over every sink, func, SS          68.7 ps
+Setup WNS, func, SS                       -25.6 ps
+Hold WNS, func, SS                        +3.5 ps
+========================================  ==========================
+
+The routed tree does not keep this balance, so the ECO stage trims it
+again against the extracted wires (section 8).
+
+``runs/clock_tree_balance.rst`` and ``runs/clock_trim.rst`` record why
+each step is there and what it gained.
 
 8. Routing and ECO
 ==================
@@ -389,16 +410,38 @@ Global routing uses M2 to M7 for signals and M4 to M7 for the clock,
 with M2 keeping half its tracks in reserve and the others a quarter.
 With no overflow, timing is repaired on the global routes at both
 corners, with 10% of slew and capacitance in hand, 10 ps of setup
-margin and 15 ps of hold margin, and the router then draws every wire.
+margin and 15 ps of hold margin. Since hold repair strings weak HB cells
+onto nets, slew is repaired once more after it with 20% in hand, and a
+short second hold pass follows. The router then draws every wire.
 
 The ECO stage (``flow/eco.tcl``) reads the routed database's parasitics,
 extracted with the kit's rules in a session of its own
 (``flow/eco_extract.tcl``), since extract_parasitics drops the router's
 patch wires from the database it reads. It times the design at both
-corners and swaps the cells on paths
-that miss setup to a faster threshold flavour (RVT to LVT, LVT to
-SLVT). A cell's flavours share its outline and pins, so no wire
-changes. Hold, slew and capacitance misses would need new cells and
-wires; the stage reports them and leaves them to sign-off. Rerouting
-the nets of inserted cells on the routed database was tried, and the
-router then redrew every net.
+corners, trims the clock tree (``flow/clock_trim.tcl``) and then swaps
+the cells on paths that miss setup to a faster threshold flavour (RVT
+to LVT, LVT to SLVT). A cell's flavours share its outline and pins, so
+no wire changes. The trim reads each sink's late arrival in the SS and
+FF scenes and makes the latest branches one flavour faster while every
+sink below stays 8 ps after the earliest one. An ECO that inserts cells
+and reroutes only their nets was built, and its router left violations
+(run record ECO with New Cells on the Routed Block).
+
+The run of commit ``998ae3b`` gave the figures in the following table.
+
+==========================================  ==============================
+Figure                                      Value
+==========================================  ==============================
+Global route overflow                       0
+Router violations                           0
+Setup WNS at global route, after repair     -55.0 ps (flow.sdc)
+Hold WNS at global route, after repair      -2.4 ps (flow.sdc)
+Clock buffers swapped by the ECO trim       56
+Skew after the trim, SS and FF              51.3 and 74.4 ps
+Cells swapped for setup                     106
+Setup WNS, func, SS, final                  -8.9 ps, one endpoint
+Hold WNS, func, FF, final                   +5.0 ps
+==========================================  ==============================
+
+Routing took 104 minutes on eight threads, against 62 with the sparser
+grid of the run before.

@@ -14,10 +14,10 @@ are on the south edge.
 
 Every figure in this document names the run that made it. Layout and
 model figures come from ``make views`` (stamp
-``7_views.923b3b44feb63a07``) on the final database
-``6_final.cd07a3b439cfc2a9``, and sign-off figures from the complete
+``7_views.910e6e818d55940a``) on the final database
+``6_final.2d5c5a8da4f93e2a``, and sign-off figures from the complete
 sign-off run on the same database, recorded in the run record Full Run
-with the ECO Stage. The SRAMs have typical views only, which every
+with the Changed RTL. The SRAMs have typical views only, which every
 corner reads, so every timing, power and IR figure that involves an
 SRAM is an estimate. The layout and model figures are refreshed from
 the next final database by::
@@ -72,9 +72,9 @@ The outline and the core are listed in the following table.
 ==========================  ==================================
 Quantity                    Value
 ==========================  ==================================
-Outline (die)               284.526 x 144.720 um
-Area                        41,176.6 um2
-Core                        280.206 x 140.400 um at 2.160, 2.160
+Outline (die)               284.796 x 144.720 um
+Area                        41,215.7 um2
+Core                        280.476 x 140.400 um at 2.160, 2.160
 Signal routing layers       M2 to M7
 Supply pins                 M9
 ==========================  ==================================
@@ -89,7 +89,7 @@ the instance's origin (M4 pins in y, M5 pins in x). The origin must be
 chosen so that these fall on the controller's own M4 and M5 tracks. The
 height is an exact multiple of the pitch (3,015 tracks), so in MX the
 pins sit at 0.036 + k x 0.048 um from the mirrored origin. The M9 supply
-straps repeat every 21.6 um and must line up with the controller's M9
+straps repeat every 10.8 um and must line up with the controller's M9
 grid (section 6).
 
 2.2 Neighbours
@@ -114,7 +114,7 @@ test networks, and the north edge carries no pins.
 -------------------
 
 Every register and every SRAM is clocked from the clk pin through the
-macro's own tree. The arrivals at the 11,327 sinks, from an ideal edge
+macro's own tree. The arrivals at the 11,339 sinks, from an ideal edge
 at the clk pin, are listed in the following table. The derated figures
 carry the sign-off derates (cell and net delays 0.95 early and 1.05
 late) and bound the arrivals that sign-off used. The Liberty models
@@ -124,12 +124,12 @@ min_clock_tree_path and max_clock_tree_path of the clk pin.
 =======  ==========  ==========  ==========  ================  ================
 Corner   Earliest    Latest      Mean        Earliest derated  Latest derated
 =======  ==========  ==========  ==========  ================  ================
-SS       435.1       549.2       481.3       413.3             576.7
-TT       313.1       414.8       350.8       297.5             435.5
-FF       242.5       337.7       273.5       230.4             354.6
+SS       441.4       502.7       473.4       419.3             527.9
+TT       317.4       389.5       345.0       301.5             409.0
+FF       240.0       322.3       269.1       228.0             338.5
 =======  ==========  ==========  ==========  ================  ================
 
-Times are in ps, from ``make views`` (``7_views.923b3b44feb63a07``).
+Times are in ps, from ``make views`` (``7_views.910e6e818d55940a``).
 Sign-off drove the clk pin from a BUFx4 (the input driver of func.sdc),
 whose delay and slew raise the arrivals, and gave a clock latency of
 522 ps at SS.
@@ -170,19 +170,19 @@ m_axis_tuser     out  1      east   M4     y 72.828
 m_axis_tlast     out  1      east   M4     y 69.180
 m_axis_tvalid    out  1      east   M4     y 73.980
 m_axis_tready    in   1      east   M4     y 72.732
-clk              in   1      south  M5     x 127.356
-scan_in          in   8      south  M5     x 127.452 to 128.124
-rst_n            in   1      south  M5     x 141.756
-scan_out         out  8      south  M5     x 141.852 to 142.716
-test_mode        in   1      south  M5     x 142.044
-scan_en          in   1      south  M5     x 142.524
+clk              in   1      south  M5     x 127.452
+scan_in          in   8      south  M5     x 127.548 to 128.220
+rst_n            in   1      south  M5     x 142.908
+scan_out         out  8      south  M5     x 142.044 to 142.812
+test_mode        in   1      south  M5     x 141.948
+scan_en          in   1      south  M5     x 142.428
 ===============  ===  =====  =====  =====  ============================
 
 The edges hold 76 pins (west), 68 (east) and 20 (south). The bus bits
 interleave along the edge, and the order of every bit is in the LEF.
 
 In the GDS, the drawn metal of each signal pin stops short of the edge,
-by 0.060 um on the west edge, 0.066 um on the east edge and 0.016 um on
+by 0.060 um on the west edge, 0.048 um on the east edge and 0.016 um on
 the south edge, and only the pin purpose (datatype 251 of M4 and M5)
 reaches the edge itself. A wire of the controller must therefore reach
 the inner end of the pin, 0.084 um into the outline, to overlap the
@@ -191,14 +191,14 @@ drawn metal in the merged layout.
 4.2 Supply pins
 ---------------
 
-VDD and VSS are 13 straps each on M9, 1.6 um wide, from y 2.151 to
+VDD and VSS are 26 straps each on M9, 1.6 um wide, from y 2.151 to
 142.569 um, as listed in the following table.
 
 ======  =====  ==============================  ========
 Net     Layer  Left edges (um)                 Pitch
 ======  =====  ==============================  ========
-VDD     M9     9.16, 30.76, ... 268.36         21.6 um
-VSS     M9     6.76, 28.36, ... 265.96         21.6 um
+VDD     M9     6.66, 17.46, ... 276.66         10.8 um
+VSS     M9     4.06, 14.86, ... 274.06         10.8 um
 ======  =====  ==============================  ========
 
 Each strap must be met by the controller's supply over its length (by
@@ -269,7 +269,7 @@ scan_out         722.8 to 877.3      509.8 to 646.8      385.5 to 511.6
 ===============  ==================  ==================  ==================
 
 Times are in ps, from the models of ``make views``
-(``7_views.923b3b44feb63a07``), written under the sign-off SDC without
+(``7_views.910e6e818d55940a``), written under the sign-off SDC without
 an input driver. The tool leaves the SDC's derates out of them (section
 5.3). The long
 hold times and clock-to-output times are the insertion delay of section

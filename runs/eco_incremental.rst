@@ -151,3 +151,30 @@ full route (30 GB), so the stage cannot run beside another flow on this
 machine in its present form. Routing the new nets with the kept nets
 made special, in a session of its own, would avoid the pass over every
 tile, and has not been tried.
+
+6. In the full run
+==================
+
+The stage ran once more in the full run of commit ``998ae3b``, on its
+routed database ``5_route.0410fc7e027a988f``, after the clock trim,
+with nothing else on the machine. Its repair found 4 slew violations
+(3 buffers), no hold violation and 40 setup misses (25 resizes, 4 pin
+swaps), and left 61 nets without a wire, with 63,679 wires detached.
+The router's figures are listed in the following table.
+
+=====================  ===========  ==========
+Router pass            Violations   Clock time
+=====================  ===========  ==========
+First pass             697          08:04 to 08:16
+1st iteration          107          08:16 to 08:25
+6th iteration          74 at start  stopped at 08:34
+=====================  ===========  ==========
+
+The stage was stopped, since it may leave no violation and the run
+could not wait for the remaining ten passes, and the flow went back to
+threshold-voltage swaps after the clock trim (commit "ECO: back to
+flavour swaps with the clock trim"). Inserting cells on the routed
+database therefore remains open: the router's first pass over every
+tile takes about as much memory and time as a full route, and the
+violations that it leaves next to the detached and kept wires are not
+understood.

@@ -34,6 +34,13 @@ sign-off of 6_final.cd07a3b     GDS          -3.3       n/a         -6.4 FF    0
 3_place.dcfa71f74099543d        placement    +3.9       0           not run    0 GR     0 grid     84,843    11,051
 7_views.923b3b44feb63a07        views        n/a        n/a         n/a        n/a      n/a        93,022    11,844
 5_eco incremental (stopped)     ECO          +3.2 S     0 S         +5.2 S     0        stopped    93,071    n/a
+3_place.f16a9c5be716d7c9        placement    +2.2       0           not run    n/a      n/a        84,928    11,064
+4_cts.d065bff6188b21b3          clock tree   -135.6 f   -3,337 f    -3.2       n/a      stopped    96,158    n/a
+4_cts.2c2bfe20f2f1c38c          clock tree   EST-0104   stopped     n/a        n/a      stopped    n/a       n/a
+4_cts.9fe72ea74e821d90          clock tree   -25.6      -1,443      -17.8      n/a      n/a        95,628    n/a
+5_route.0410fc7e027a988f        route        -55.0 GR   -553.8 GR   -2.4 GR    0        0 router   n/a       n/a
+5_eco with new cells (stopped)  ECO          n/a        n/a         n/a        0        74 router  n/a       n/a
+5_eco.711d456d276da887          ECO          -8.9 X     -8.9 X      +5.0 X     0        0 router   94,169    11,946
 ==============================  ===========  =========  ==========  =========  =======  =========  ========  ========
 
 Runs marked void were made from a netlist in which synthesis had dropped
@@ -63,6 +70,12 @@ drop limit (``grid_ir.rst``). Its overflow is from a global route of
 the placed database, and its DRC figure is sign-off's drc check of the
 floorplan database, which holds the grid, the macros and the taps.
 
+The rows from ``3_place.f16a9c5be716d7c9`` on are the run of the changed
+RTL (``full_998ae3b.rst``). f marks func timing at SS from the stage's
+own report. The first two tree stages failed and were rebuilt, and the
+ECO stage with new cells was stopped in its router; the last rows are
+the stages that the sign-off run read.
+
 2. Records
 ==========
 
@@ -84,6 +97,11 @@ The runs that decided something have a record of their own:
   trimmed twice around the SRAMs and its early leaves padded.
 * ``full_a37c9c3.rst``: the run with the ECO stage and its sign-off.
 * ``grid_ir.rst``: the power grid sized for the static drop limit.
+* ``views_cd07a3b.rst``: the hand-off models against the flat block.
+* ``clock_trim.rst``: why the routed tree loses the estimate's balance,
+  and the trim by buffer flavour.
+* ``full_998ae3b.rst``: the run of the changed RTL with the new grid,
+  the clock trim and the ECO stage, and its sign-off.
 * ``eco_incremental.rst``: the ECO stage with new cells and rerouting
   of the touched nets, stopped in the router's first pass. S marks the
   ECO session's timing before the new wires were drawn.

@@ -1,0 +1,60 @@
+=====================================
+Alcester-LDPC Release 1.0
+=====================================
+
+1. Release
+==========
+
+Release 1.0 of the alcester_ldpc macro is the commit tagged ``v1.0``.
+Its figures come from one ``make signoff`` of that commit's flow in a
+fresh checkout with an empty build folder, named in section 3. The
+macro is delivered with the views of section 2 and the integration
+notes of Alcester-LDPC Integration.
+
+2. Views
+========
+
+``make views`` builds the hand-off views from the final database into
+``build/alcester_ldpc/views``, and ``make signoff`` builds them before
+the sign-off run. The views are listed in the following table.
+
+=================================  ==========================================  =========
+View                               Content                                     Committed
+=================================  ==========================================  =========
+alcester_ldpc.gds                  Layout, SRAM cells empty (kit abstracts)    no
+alcester_ldpc.lef                  Abstract: size, pins, M9 supply pins,       yes
+                                   obstructions
+alcester_ldpc_MODE_CORNER.lib      Timing models of func, shift and capture    yes
+                                   at SS, TT and FF
+alcester_ldpc.v                    Netlist without fill and tap cells          no
+alcester_ldpc_physical.v           Netlist with fill, tap and supply pins      no
+spef/alcester_ldpc_CORNER.spef     Extracted parasitics, SS, TT and FF         no
+sdc/MODE.sdc                       Constraints of each mode as signed off      no
+=================================  ==========================================  =========
+
+The committed abstract and models are compared with the ones just built
+by the sign-off run (check rebuilt).
+
+3. Status
+=========
+
+STATUS_TEXT
+
+4. Estimates
+============
+
+The figures listed in the following table rest on a model that is not
+the kit's full characterisation, and are estimates.
+
+===================================  ==================================================
+Figure                               Reason
+===================================  ==================================================
+Timing through every SRAM            The SRAMs have one typical Liberty view, which
+                                     every corner reads, with 10% derates
+Power of the SRAMs and in total      Typical view, plus the 3 mW per SRAM of the
+                                     specification's limit
+Static IR drop                       The SRAM currents above
+Port timing of the Liberty models    write_timing_model leaves out the 5% derates and
+                                     keeps one clock-to-output table per output, the
+                                     latest (Alcester-LDPC Integration, section 5.3)
+===================================  ==================================================
