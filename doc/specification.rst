@@ -419,6 +419,14 @@ output is still waiting at the output port. Each cycle of that wait
 moves the end of the slot, and so the start of the next slot, one
 cycle later.
 
+A codeword that converges before its budget stops the decode clock
+gate and waits out the rest of its decode phase, so its slot keeps the
+length S(B). Standard-cell power in that wait is 4.3% of the power in a
+full decode (1.87 mW against 43.49 mW at TT, limit 15%), measured from
+the testbench's workload activity on the final netlist with its
+extracted wires (own idle-power check on run
+``6_final.2d5c5a8da4f93e2a``).
+
 6.2 Latency
 -----------
 
