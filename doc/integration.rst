@@ -132,7 +132,7 @@ FF       240.0       322.3       269.1       228.0             338.5
 Times are in ps, from ``make views`` (``7_views.910e6e818d55940a``).
 Sign-off drove the clk pin from a BUFx4 (the input driver of func.sdc),
 whose delay and slew raise the arrivals, and gave a clock latency of
-522 ps at SS.
+516 ps at SS.
 
 The controller's tree must deliver the clk edge to each instance ahead
 of the controller's own registers by about the mean insertion delay, so
@@ -316,15 +316,14 @@ leaves to the controller's grid are listed in the following table.
 =====  ============================  ==============================  =========================
 Rail   Own static drop               Left to the controller's grid   Run
 =====  ============================  ==============================  =========================
-VDD    5.1% (35.8 mV)                none (over by 2.1 points)       sign-off of 6_final.cd07a3b
-VSS    5.7% (39.7 mV)                none (over by 2.7 points)       sign-off of 6_final.cd07a3b
+VDD    0.72% (5.1 mV)                2.28% of the supply             sign-off of 6_final.2d5c5a8
+VSS    0.72% or less                 2.28% or more                   sign-off of 6_final.2d5c5a8
 =====  ============================  ==============================  =========================
 
-Both rails fail the 3% budget on their own. The worst point is at
-output_buffer.macro in the south-east corner, and the figure is an
-estimate because the SRAMs' currents come from their typical view. The
-grid is being redesigned, and the row is refreshed from the next
-sign-off run.
+Sign-off reports the worse rail, 0.72% (5.1 mV), so both rails stay
+within it. The figure is an estimate, because the SRAMs' currents come
+from their typical view and the 3 mW that the specification adds to
+each.
 
 6.2 Power
 ---------
@@ -334,18 +333,18 @@ The power of one instance is listed in the following table.
 =================================  ===============  ==========================================
 Figure                             Value            Run
 =================================  ===============  ==========================================
-Workload at TT, total              87.9 mW          sign-off of 6_final.cd07a3b (estimate)
-Of it in the SRAMs                 56.3 mW          sign-off of 6_final.cd07a3b (estimate)
-Leakage at TT                      1.23 mW          sign-off of 6_final.cd07a3b
-Standard cells, full decode        34.5 mW          own idle-power check on 6_final.cd07a3b
-Standard cells, idle slot          1.69 mW (4.9%)   own idle-power check on 6_final.cd07a3b
+Workload at TT, total              88.3 mW          sign-off of 6_final.2d5c5a8 (estimate)
+Of it in the SRAMs                 56.3 mW          sign-off of 6_final.2d5c5a8 (estimate)
+Leakage at TT                      1.24 mW          sign-off of 6_final.2d5c5a8
+Standard cells, full decode        43.5 mW          own idle-power check on 6_final.2d5c5a8
+Standard cells, idle slot          1.87 mW (4.3%)   own idle-power check on 6_final.2d5c5a8
 =================================  ===============  ==========================================
 
 The workload is the testbench's ``+test=workload`` run at 0.888 ns. The
 SRAM power comes from the SRAMs' typical Liberty only, so the total is
 an estimate. The idle figure is the standard-cell power while a
 converged codeword idles out its slot, and leaves the SRAMs out.
-Eight instances at the workload draw an estimated 703.6 mW.
+Eight instances at the workload draw an estimated 706.5 mW.
 
 7. Blockages and Keep-outs
 ==========================

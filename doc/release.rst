@@ -6,8 +6,12 @@ Alcester-LDPC Release 1.0
 ==========
 
 Release 1.0 of the alcester_ldpc macro is the commit tagged ``v1.0``.
-Its figures come from one ``make signoff`` of that commit's flow in a
-fresh checkout with an empty build folder, named in section 3. The
+Its figures come from the full run recorded in Full Run with the
+Changed RTL, made in a fresh checkout with an empty build folder on the
+flow of commit ``d85c7da``, whose final database is
+``6_final.2d5c5a8da4f93e2a``. The release commit adds only records,
+documents, the pending list and the rebuilt views to that flow, none of
+which is an input of a flow stage. The
 macro is delivered with the views of section 2 and the integration
 notes of Alcester-LDPC Integration.
 
@@ -38,7 +42,23 @@ by the sign-off run (check rebuilt).
 3. Status
 =========
 
-STATUS_TEXT
+The macro is not signed off. Its complete sign-off run passed every
+check but the four listed in the following table, which stand in the
+pending list with their causes.
+
+==========================  ==================================  ==================
+Item                        Figure                              Limit
+==========================  ==================================  ==================
+Setup, func, SS             -8.9 ps at 1 of 23,916 endpoints    0
+Port-register skew, FF      44.5 ps at 1 of 464 registers       44.4 ps
+Die area                    41,216 um2                          41,177 um2
+Mutants caught              24 of 30                            26 of 30
+==========================  ==================================  ==================
+
+The Liberty models leave out the sign-off derates and keep one
+clock-to-output table per output, so they are optimistic against the
+flat block (Alcester-LDPC Integration, section 5.3). The ECO stage
+swaps threshold flavours only.
 
 4. Estimates
 ============

@@ -61,30 +61,67 @@ The stage figures are listed in the following table. Timing is from
 the flow's own reports (flow.sdc, worst over both corners, unless func
 and a corner are named).
 
-==================================  ============================  =================
-Figure                              Value                         Stage
-==================================  ============================  =================
-Placed setup WNS, func, SS          +2.2 ps                       3_place.f16a9c5b
-Tree: setup WNS, func, SS           -25.6 ps (TNS -1,443 ps)      4_cts.9fe72ea7
-Tree: hold WNS, flow.sdc            -17.8 ps                      4_cts.9fe72ea7
-Tree: trim                          23 buffers, 44.3 to 42.3 ps   4_cts.9fe72ea7
-Global route: setup WNS             -153.3 ps before, -55.0 after 5_route.0410fc7e
-Global route: hold WNS              -53.9 ps before, -2.4 after   5_route.0410fc7e
-Overflow, router violations         0, 0                          5_route.0410fc7e
-Route run time                      104 min (62 before)           5_route.0410fc7e
-ECO trim (SS, FF, derated)          100.5 to 53.9, 99.5 to 78.1   5_eco.711d456d
-ECO: buffers, cells swapped         56, 106                       5_eco.711d456d
-ECO setup WNS                       -33.7 to -8.9 ps              5_eco.711d456d
-ECO hold WNS                        +5.0 ps                       5_eco.711d456d
-Final: setup WNS, func, SS          -8.9 ps, 1 endpoint           6_final.2d5c5a8d
-Final: hold WNS, func, FF           +5.0 ps                       6_final.2d5c5a8d
-Final: skew, SS and FF              51.3 and 74.4 ps              6_final.2d5c5a8d
-Standard cells, hold buffers        94,169, 5,710                 6_final.2d5c5a8d
-==================================  ============================  =================
+==================================  ==================================  =================
+Figure                              Value                               Stage
+==================================  ==================================  =================
+Placed setup WNS, func, SS          +2.2 ps                             3_place.f16a9c5b
+Tree: setup WNS, func, SS           -25.6 ps (TNS -1,443 ps)            4_cts.9fe72ea7
+Tree: hold WNS, flow.sdc            -17.8 ps                            4_cts.9fe72ea7
+Tree: trim                          23 buffers, 44.3 to 42.3 ps         4_cts.9fe72ea7
+Global route: setup WNS             -153.3 ps before, -55.0 after       5_route.0410fc7e
+Global route: hold WNS              -53.9 ps before, -2.4 after         5_route.0410fc7e
+Overflow, router violations         0, 0                                5_route.0410fc7e
+Route run time                      104 min (62 before)                 5_route.0410fc7e
+ECO trim (SS, FF, derated)          100.5 to 53.9, 99.5 to 78.1         5_eco.711d456d
+ECO: buffers, cells swapped         56, 106                             5_eco.711d456d
+ECO setup WNS                       -33.7 to -8.9 ps                    5_eco.711d456d
+ECO hold WNS                        +5.0 ps                             5_eco.711d456d
+Final: setup WNS, func, SS          -8.9 ps, 1 endpoint                 6_final.2d5c5a8d
+Final: hold WNS, func, FF           +5.0 ps                             6_final.2d5c5a8d
+Final: skew, SS and FF              51.3 and 74.4 ps                    6_final.2d5c5a8d
+Standard cells, hold buffers        94,169, 5,710                       6_final.2d5c5a8d
+==================================  ==================================  =================
 
 The remaining setup miss runs from _086717_ to _086723_ behind the
 decode gate. Its launch register sits behind clkbuf_leaf_163, at the
 far end of a level-5 net of 14 loads, and arrives 120 ps after the
 capture register, whose data path is SLVT already.
 
-SIGNOFF_SECTION
+4. Sign-off
+===========
+
+``signoff run --record`` on ``6_final.2d5c5a8da4f93e2a`` ended:
+
+::
+
+    SIGNOFF FAIL alcester_ldpc (not signed off): 20 passed; failed:
+    gatesim, ir, slack, electrical, rebuilt, goals; open: mutants, clocks
+
+Gate simulation, IR drop, hold and slew failed only on their pending
+rows, under which nothing failed any more; the rows were removed. The
+rebuilt check ran before the views of this database were built; after
+they were committed it passed alone (10 of 10). The figures before and
+after are listed in the following table.
+
+==============================  ========================  ========================
+Figure                          6_final.cd07a3b           6_final.2d5c5a8d
+==============================  ========================  ========================
+Setup, func, SS                 -3.3 ps, 1 endpoint       -8.9 ps, 1 endpoint
+Hold, FF                        -6.4 ps, 7 endpoints      +5.0 ps
+Port-register skew, FF          56.3 ps, 2 registers      44.5 ps, 1 register
+Slew over 320 ps, SS            15 pins                   none
+IR drop                         5.7%                      0.72%
+Skew over every sink, own, SS   98.5 ps                   51.3 ps
+Skew over every sink, own, FF   87.6 ps                   74.4 ps
+Testmode gate simulation        fails                     passes
+Die area                        41,177 um2                41,216 um2 (over)
+Power, workload at TT           87.9 mW                   88.3 mW
+Idle over decode, own           4.9% (no wires read)      4.3%
+Mutants                         24 of 30                  24 of 30
+==============================  ========================  ========================
+
+The own checks all passed. Not done in this run: a second complete
+sign-off run on the same database after the pending list was edited,
+and any flow change for the four open items (the die must be sized from
+the locked outline; the setup path and the port register need their
+launch branches earlier or the long level-5 nets split).
