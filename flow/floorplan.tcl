@@ -10,8 +10,10 @@ read_constraints constraints/flow.sdc
 apply_dont_use
 
 # ============================================================== core size
-# The core is sized at 53% of standard-cell plus macro area, 2:1, long side east-west.
-set utilization 0.53
+# The outline is fixed at RTL freeze: 41,177 um2 of die at 2:1, which was
+# 53% of the frozen netlist. Later netlists keep it, so the core is sized
+# from the outline, not from the netlist's own area.
+set die_area_limit 41177.0
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 set cell_area  0.0
 set macro_area 0.0
@@ -25,14 +27,15 @@ foreach inst [[ord::get_db_block] getInsts] {
     }
 }
 
-# Height is a whole number of row pairs and width a whole number of sites,
-# both rounded up, so utilization lands just under the target.
-set row_pair   0.54
-set site_width 0.054
-set core_area  [expr {($cell_area + $macro_area) / $utilization}]
-set core_height [expr {ceil(sqrt($core_area / 2.0) / $row_pair) * $row_pair}]
-set core_width  [expr {ceil($core_area / $core_height / $site_width) * $site_width}]
-set margin 2.16
+# The core is 2:1 with the height rounded to a row pair, and the width is
+# then rounded down to a site so that the die stays inside the limit.
+set row_pair    0.54
+set site_width  0.054
+set margin      2.16
+set square      [expr {3.0 * $margin}]
+set core_height [expr {(sqrt($square * $square + 2.0 * ($die_area_limit - 4.0 * $margin * $margin)) - $square) / 2.0}]
+set core_height [expr {round($core_height / $row_pair) * $row_pair}]
+set core_width  [expr {floor(($die_area_limit / ($core_height + 2 * $margin) - 2 * $margin) / $site_width) * $site_width}]
 
 set die_width  [expr {$core_width + 2 * $margin}]
 set die_height [expr {$core_height + 2 * $margin}]
@@ -40,6 +43,10 @@ initialize_floorplan -site asap7sc7p5t \
     -die_area  [list 0 0 $die_width $die_height] \
     -core_area [list $margin $margin [expr {$margin + $core_width}] [expr {$margin + $core_height}]]
 source $platform/openRoad/make_tracks.tcl
+
+if {($core_width + 2 * $margin) * ($core_height + 2 * $margin) > $die_area_limit} {
+    fail "die of [expr {$core_width + 2 * $margin}] x [expr {$core_height + 2 * $margin}] um exceeds $die_area_limit um2"
+}
 
 set sizes [open $reports/2_floorplan_size.txt w]
 puts $sizes [format "%-24s %10.1f um2" "standard cells" $cell_area]
