@@ -24,29 +24,33 @@ them are estimates.
 2. Core
 =======
 
-The core is sized at 53% utilization, standard-cell plus macro area
-over core area at the floorplan, with a 2:1 aspect and the long side
-east-west. The height is rounded up to whole row pairs (0.54 um) and
-the width to whole sites (0.054 um), so the utilization falls just
-under the target. The die adds a margin of 2.16 um (eight rows) on
-every side for the pins.
+The outline was fixed at RTL freeze at 41,177 um2 of die, which held
+the frozen netlist at 53% utilization (standard-cell plus macro area
+over core area) with a 2:1 aspect and the long side east-west. Later
+netlists keep that outline. The core height is the 2:1 solution
+rounded to whole row pairs (0.54 um), and the width is then rounded
+down to whole sites (0.054 um), so the die stays just inside the limit.
+The die adds a margin of 2.16 um (eight rows) on every side for the
+pins.
 
-The sizes are derived in the following table.
+The sizes of floorplan stage ``2_floorplan.bde0794adf227daa`` are
+given in the following table.
 
 ================================  =====================
 Quantity                          Value
 ================================  =====================
-Standard-cell area at floorplan   9,010.1 um2
+Die area limit                    41,177 um2
+Core                              280.206 x 140.400 um
+Die                               284.526 x 144.720 um
+Die area                          41,176.6 um2
+Standard-cell area at floorplan   9,669.4 um2
 Macro area                        11,198.0 um2
-Core area at 53%                  38,128 um2
-Core                              275.832 x 138.240 um
-Die                               280.152 x 142.560 um
-Utilization at the floorplan      53.00%
+Utilization at the floorplan      53.04%
 ================================  =====================
 
 The standard-cell area is that of the synthesized netlist, before the
-scan swap adds 0.073 um2 to each of its 11,265 flops and before
-placement adds buffers.
+scan swap adds 0.073 um2 to each of its flops and before placement
+adds buffers.
 
 3. Macros
 =========

@@ -211,3 +211,305 @@ proc trim_clock_skew {report_file {estimate 0}} {
     close $report
     return $swaps
 }
+
+# ============================================================== single branches
+# The second pass works on single branches and judges each swap by timing
+# the design again: a branch is kept one flavour faster when it moves a
+# port register towards the mean, or a late launch of a failing path
+# earlier, and setup, hold and the guard above all hold. A swap that fails
+# any of them is undone.
+set trim_port_limit  36.0
+set trim_setup_floor 2.0
+set trim_hold_floor  3.0
+
+# Buffers above one register or SRAM, nearest first, through clock gates.
+proc trim_chain {inst} {
+    set iterm [$inst findITerm [expr {[[$inst getMaster] isBlock] ? "clk" : "CLK"}]]
+    set chain {}
+    set net [$iterm getNet]
+    while {$net ne "NULL"} {
+        set driver [net_driver $net]
+        if {$driver eq "NULL"} {
+            break
+        }
+        set master [[$driver getMaster] getName]
+        if {[string match ICG* $master]} {
+            set net [[$driver findITerm CLK] getNet]
+            continue
+        }
+        if {![string match BUF* $master]} {
+            break
+        }
+        lappend chain $driver
+        set net [[$driver findITerm A] getNet]
+    }
+    return $chain
+}
+
+# Clock pins of the sinks below one buffer.
+proc trim_sinks_below {inst} {
+    global trim_sink_pins
+    set sinks {}
+    set nets [list [[$inst findITerm Y] getNet]]
+    while {[llength $nets]} {
+        set net [lindex $nets end]
+        set nets [lrange $nets 0 end-1]
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                continue
+            }
+            set load [$iterm getInst]
+            set master [[$load getMaster] getName]
+            if {[string match BUF* $master] || [string match ICG* $master]} {
+                set output [$load findITerm [expr {[string match ICG* $master] ? "GCLK" : "Y"}]]
+                if {[$output getNet] ne "NULL"} {
+                    lappend nets [$output getNet]
+                }
+            } elseif {[dict exists $trim_sink_pins [$load getName]]} {
+                lappend sinks [dict get $trim_sink_pins [$load getName]]
+            }
+        }
+    }
+    return $sinks
+}
+
+# Registers with a path from an input or to an output. Sign-off counts
+# the chain heads behind scan_in in func mode too, since the scan enable's
+# case analysis leaves the SI pin's checks in place.
+proc trim_port_registers {} {
+    set inputs {}
+    foreach port [all_inputs -no_clocks] {
+        if {[get_full_name $port] ni {test_mode scan_en}} {
+            lappend inputs $port
+        }
+    }
+    set names [dict create]
+    foreach cell [concat [sta::get_fanout -from $inputs -endpoints_only -only_cells -flat] \
+                         [sta::get_fanin -to [all_outputs] -startpoints_only -only_cells -flat]] {
+        if {[regexp {^(SDF|DFF)} [get_property $cell ref_name]]} {
+            dict set names [get_full_name $cell] 1
+        }
+    }
+    return [dict keys $names]
+}
+
+proc trim_wns {} {
+    return [list [expr {[sta::worst_slack_cmd max] * 1e12}] [expr {[sta::worst_slack_cmd min] * 1e12}] \
+                 [expr {[sta::total_negative_slack_cmd max] * 1e12}]]
+}
+
+# Earliest late arrival over every sink, and mean latency over the
+# registers, at both corners: {corner {early mean}}.
+proc trim_extremes {} {
+    global trim_sink_pins
+    set trim_sink_pins [dict create]
+    set sums [dict create slow 0.0 fast 0.0]
+    set lows [dict create]
+    set registers 0
+    dict for {name pin} [clock_sinks] {
+        set inst [odb_inst $pin]
+        dict set trim_sink_pins [$inst getName] $pin
+        set register [expr {![[$inst getMaster] isBlock]}]
+        incr registers $register
+        foreach corner {slow fast} {
+            set arrival [trim_arrival $pin $corner]
+            if {![dict exists $lows $corner] || $arrival < [dict get $lows $corner]} {
+                dict set lows $corner $arrival
+            }
+            if {$register} {
+                dict set sums $corner [expr {[dict get $sums $corner] + [trim_midpoint $pin $corner]}]
+            }
+        }
+    }
+    set result [dict create]
+    foreach corner {slow fast} {
+        dict set result $corner [list [dict get $lows $corner] [expr {[dict get $sums $corner] / $registers}]]
+    }
+    return $result
+}
+
+# Swaps one buffer faster and keeps it if the check script, evaluated
+# after the swap, holds. Setup and hold must each stay above the lesser of
+# their value before and their floor, and the total negative setup slack
+# must not grow.
+proc trim_try {inst extremes check} {
+    global trim_setup_floor trim_guard trim_hold_floor trim_refusal
+    set master [[$inst getMaster] getName]
+    set faster [trim_faster $master]
+    if {$faster eq "" || [$inst isDoNotTouch]} {
+        set trim_refusal "no faster flavour"
+        return 0
+    }
+    lassign [trim_wns] setup_before hold_before total_before
+    $inst swapMaster [[ord::get_db] findMaster $faster]
+    lassign [trim_wns] setup_after hold_after total_after
+    set trim_refusal ""
+    if {$setup_after < min($setup_before, $trim_setup_floor) || $total_after < $total_before} {
+        set trim_refusal [format "setup %.1f to %.1f ps, total %.1f to %.1f ps" \
+            $setup_before $setup_after $total_before $total_after]
+    } elseif {$hold_after < min($hold_before, $trim_hold_floor)} {
+        set trim_refusal [format "hold %.1f to %.1f ps" $hold_before $hold_after]
+    } else {
+        foreach pin [trim_sinks_below $inst] {
+            foreach corner {slow fast} {
+                if {[trim_arrival $pin $corner] < [lindex [dict get $extremes $corner] 0] + $trim_guard} {
+                    set trim_refusal "[get_full_name $pin] within the guard of the earliest sink"
+                }
+            }
+        }
+    }
+    if {$trim_refusal eq "" && ![uplevel 1 $check]} {
+        set trim_refusal "no gain"
+    }
+    if {$trim_refusal ne ""} {
+        $inst swapMaster [[ord::get_db] findMaster $master]
+        return 0
+    }
+    return 1
+}
+
+# A register's latency midway between its early and late arrival, as
+# the port budgets read it, against the mean of every register's.
+proc trim_midpoint {pin corner} {
+    sta::redirect_string_begin
+    report_arrival -scene $corner $pin
+    set text [sta::redirect_string_end]
+    if {![regexp {\^\)\s+r\s+([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+        fail "no rising clock arrival at [get_full_name $pin] in scene $corner"
+    }
+    return [expr {($early + $late) / 2.0}]
+}
+
+proc trim_deviation {pin extremes} {
+    set worst 0.0
+    foreach corner {slow fast} {
+        set value [expr {[trim_midpoint $pin $corner] - [lindex [dict get $extremes $corner] 1]}]
+        if {abs($value) > abs($worst)} {
+            set worst $value
+        }
+    }
+    return $worst
+}
+
+# Port registers later than trim_port_limit after the mean at either
+# corner. Earlier ones would need a slower flavour than RVT and are
+# only reported.
+proc trim_port_skew {report_file} {
+    global trim_port_limit trim_sink_pins trim_refusal
+    set block [ord::get_db_block]
+    set extremes [trim_extremes]
+    set report [open $report_file w]
+    puts $report [format "%-56s %10s %10s %s" register "before ps" "after ps" "buffers swapped"]
+    set swaps 0
+    set deviations {}
+    foreach name [trim_port_registers] {
+        set inst [$block findInst $name]
+        if {$inst eq "NULL"} {
+            set inst [$block findInst [string map {[ \\[ ] \\]} $name]]
+        }
+        if {$inst eq "NULL" || ![dict exists $trim_sink_pins [$inst getName]]} {
+            fail "port register $name has no clock sink"
+        }
+        set pin [dict get $trim_sink_pins [$inst getName]]
+        set before [trim_deviation $pin $extremes]
+        lappend deviations [list $name $before]
+        if {$before <= $trim_port_limit} {
+            if {$before < -$trim_port_limit} {
+                puts $report [format "%-56s %10.1f %10s %s" $name $before "" "early, left"]
+            }
+            continue
+        }
+        set swapped {}
+        foreach buffer [trim_chain $inst] {
+            if {[trim_try $buffer $extremes {
+                    expr {abs([trim_deviation $pin $extremes]) < abs($before)}}]} {
+                lappend swapped [$buffer getName]
+                incr swaps
+                if {[trim_deviation $pin $extremes] <= $trim_port_limit} {
+                    break
+                }
+            } else {
+                lappend swapped "([$buffer getName]: $trim_refusal)"
+            }
+        }
+        puts $report [format "%-56s %10.1f %10.1f %s" $name $before [trim_deviation $pin $extremes] $swapped]
+    }
+    puts $report [format "%-56s %10d" "clock buffers swapped" $swaps]
+    puts $report "\nLargest deviations from the mean before the trim"
+    foreach entry [lrange [lsort -real -decreasing -index 1 $deviations] 0 9] {
+        puts $report [format "%-56s %10.1f" {*}$entry]
+    }
+    close $report
+    return $swaps
+}
+
+# Failing setup paths whose launch register arrives after the capture
+# register: the launch branch below the common buffer is made faster,
+# nearest buffer first.
+proc trim_late_launches {report_file {rounds 4}} {
+    global trim_port_limit trim_sink_pins
+    set extremes [trim_extremes]
+    set ports [dict create]
+    foreach name [trim_port_registers] {
+        dict set ports $name 1
+    }
+    set report [open $report_file w]
+    puts $report [format "%-40s %-40s %10s %10s %s" launch capture "before ps" "after ps" "buffers swapped"]
+    set tried [dict create]
+    set swaps 0
+    for {set round 1} {$round <= $rounds} {incr round} {
+        set swapped_round 0
+        foreach path [find_timing_paths -path_delay max -group_path_count 50 -endpoint_path_count 1 -slack_max 0] {
+            set start [get_property $path startpoint]
+            set end [get_property $path endpoint]
+            if {[get_property $start is_port] || [get_property $end is_port]} {
+                continue
+            }
+            set launch [odb_inst $start]
+            set capture [odb_inst $end]
+            if {$launch eq "NULL" || $capture eq "NULL" || [[$launch getMaster] isBlock]} {
+                continue
+            }
+            set shared [dict create]
+            foreach buffer [trim_chain $capture] {
+                dict set shared [$buffer getName] 1
+            }
+            set before [get_property $path slack]
+            set swapped {}
+            foreach buffer [trim_chain $launch] {
+                set name [$buffer getName]
+                if {[dict exists $shared $name]} {
+                    break
+                }
+                if {[dict exists $tried $name]} {
+                    continue
+                }
+                dict set tried $name 1
+                if {[trim_try $buffer $extremes {
+                        set ok [expr {[get_property $end slack_max] > $before + 0.5}]
+                        foreach sink [trim_sinks_below $buffer] {
+                            if {[dict exists $ports [get_full_name [$sink instance]]]
+                                    && abs([trim_deviation $sink $extremes]) > $trim_port_limit} {
+                                set ok 0
+                            }
+                        }
+                        set ok}]} {
+                    lappend swapped $name
+                    incr swaps
+                    incr swapped_round
+                    break
+                }
+            }
+            if {[llength $swapped]} {
+                puts $report [format "%-40s %-40s %10.1f %10.1f %s" [get_full_name $start] [get_full_name $end] \
+                    $before [get_property $end slack_max] $swapped]
+            }
+        }
+        if {!$swapped_round} {
+            break
+        }
+    }
+    puts $report [format "%-40s %10d" "clock buffers swapped" $swaps]
+    close $report
+    return $swaps
+}

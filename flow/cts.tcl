@@ -33,7 +33,11 @@ clock_tree_synthesis \
     -buf_list {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R} \
     -sink_clustering_enable \
     -dont_use_dummy_load
-repair_clock_nets
+
+# The tree's level-5 nets reached leaf buffers up to 119 um away, and the
+# slow edge at their far ends made those leaves late once routed
+# (clock_trim.rst). Clock wires over 60 um get a buffer.
+repair_clock_nets -max_wire_length 60
 
 # repair_clock_nets buffers long clock wires with the strongest buffer of
 # any flavour, so its buffers are swapped for their RVT twins.

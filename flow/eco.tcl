@@ -2,13 +2,13 @@
 # eco.tcl : clock trim and flavour swaps on the routed database
 # ----------------------------------------------------------------------------
 # The routed design is extracted and timed at both corners. The latest
-# clock branches, and then the cells on the paths that miss setup, are
-# swapped to a faster threshold flavour (RVT to
+# clock branches, then the cells on the paths that miss setup, then the
+# late launch branches of paths that still miss, and last the branches of
+# late port registers, are swapped to a faster threshold flavour (RVT to
 # LVT, LVT to SLVT). The flavours of a cell share its outline and pin
 # shapes, so no wire changes and the routing stands as it is. Hold, slew
 # and capacitance misses would need new cells and wires: they are reported,
-# not repaired, and stay for sign-off to judge. Without a setup miss the
-# database passes unchanged.
+# not repaired, and stay for sign-off to judge.
 
 source flow/setup.tcl
 source flow/corners.tcl
@@ -87,48 +87,64 @@ proc faster_master {name} {
     return ""
 }
 
-set swaps {}
-for {set round 1} {$round <= 12} {incr round} {
-    if {[sta::worst_slack_cmd max] >= 0} {
-        break
-    }
-    set paths [captured report_checks -path_delay max -group_path_count 200 -endpoint_path_count 1 \
-        -slack_max 0 -format full -digits 1]
-    set cells [dict create]
-    foreach {match inst master} [regexp -all -inline -line {^\s.*\s(\S+)/\S+ \((\w+_ASAP7_75t_\w+)\)$} $paths] {
-        dict set cells $inst $master
-    }
-    set swapped 0
-    dict for {name master} $cells {
-        if {[regexp {^(SDF|DFF|ICG|DHL|DLL|HB)} $master]} {
-            continue
+proc swap_failing_paths {first_round} {
+    global block swaps
+    for {set round $first_round} {$round < $first_round + 12} {incr round} {
+        if {[sta::worst_slack_cmd max] >= 0} {
+            break
         }
-        set inst [$block findInst $name]
-        if {$inst eq "NULL"} {
-            set inst [$block findInst [string map {[ \\[ ] \\]} $name]]
+        set paths [captured report_checks -path_delay max -group_path_count 200 -endpoint_path_count 1 \
+            -slack_max 0 -format full -digits 1]
+        set cells [dict create]
+        foreach {match inst master} [regexp -all -inline -line {^\s.*\s(\S+)/\S+ \((\w+_ASAP7_75t_\w+)\)$} $paths] {
+            dict set cells $inst $master
         }
-        if {$inst eq "NULL"} {
-            fail "ECO: cell $name of a failing path is not in the database"
+        set swapped 0
+        dict for {name master} $cells {
+            if {[regexp {^(SDF|DFF|ICG|DHL|DLL|HB)} $master]} {
+                continue
+            }
+            set inst [$block findInst $name]
+            if {$inst eq "NULL"} {
+                set inst [$block findInst [string map {[ \\[ ] \\]} $name]]
+            }
+            if {$inst eq "NULL"} {
+                fail "ECO: cell $name of a failing path is not in the database"
+            }
+            if {[$inst isDoNotTouch] || [string match clk* $name] || [string match delaybuf* $name]} {
+                continue
+            }
+            set faster [faster_master $master]
+            if {$faster eq ""} {
+                continue
+            }
+            set target [[ord::get_db] findMaster $faster]
+            if {$target eq "NULL"} {
+                continue
+            }
+            $inst swapMaster $target
+            lappend swaps [list $round $name $master $faster]
+            incr swapped
         }
-        if {[$inst isDoNotTouch] || [string match clk* $name] || [string match delaybuf* $name]} {
-            continue
+        if {!$swapped} {
+            break
         }
-        set faster [faster_master $master]
-        if {$faster eq ""} {
-            continue
-        }
-        set target [[ord::get_db] findMaster $faster]
-        if {$target eq "NULL"} {
-            continue
-        }
-        $inst swapMaster $target
-        lappend swaps [list $round $name $master $faster]
-        incr swapped
-    }
-    if {!$swapped} {
-        break
     }
 }
+
+# Paths that still miss once their cells are at the fastest flavour are
+# often launched late; their launch branches are made faster
+# (flow/clock_trim.tcl), and the swaps run again on what is left.
+set swaps {}
+swap_failing_paths 1
+if {[sta::worst_slack_cmd max] < 0} {
+    trim_late_launches $reports/5_eco_launch_trim.txt
+    swap_failing_paths 13
+}
+
+# Port registers late on the mean are trimmed last, once setup is known,
+# since each of their swaps must leave setup and hold no worse.
+trim_port_skew $reports/5_eco_port_trim.txt
 
 # ============================================================== after
 set after [eco_figures]
