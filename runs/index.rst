@@ -41,6 +41,11 @@ sign-off of 6_final.cd07a3b     GDS          -3.3       n/a         -6.4 FF    0
 5_route.0410fc7e027a988f        route        -55.0 GR   -553.8 GR   -2.4 GR    0        0 router   n/a       n/a
 5_eco with new cells (stopped)  ECO          n/a        n/a         n/a        0        74 router  n/a       n/a
 5_eco.711d456d276da887          ECO          -8.9 X     -8.9 X      +5.0 X     0        0 router   94,169    11,946
+sign-off of 6_final.2d5c5a8     GDS          -8.9       n/a         +5.0 FF    0        0          94,169    11,946
+3_place.3e9ca048e6f2266d        placement    -4.1       -6.3        not run    n/a      n/a        84,892    11,061
+4_cts.61d7ab118ff4caec          clock tree   -10.2      -20.2       -5.7       n/a      n/a        95,420    n/a
+4_cts wires to 60 um (trial)    clock tree   -0.8       -1.0        +1.0       n/a      n/a        95,253    n/a
+5_eco trims (trial)             ECO          +2.8 X     0 X         +5.0 X     0        n/a        94,169    n/a
 ==============================  ===========  =========  ==========  =========  =======  =========  ========  ========
 
 Runs marked void were made from a netlist in which synthesis had dropped
@@ -76,6 +81,12 @@ own report. The first two tree stages failed and were rebuilt, and the
 ECO stage with new cells was stopped in its router; the last rows are
 the stages that the sign-off run read.
 
+The rows from ``3_place.3e9ca048e6f2266d`` on follow the fixed outline
+(commit ``e22b5c7``). Its tree stage was routed only in part before the
+tree with clock wires split at 60 um replaced it; that tree and the ECO
+trims were first tried by hand, the ECO on the routed database
+``5_route.0410fc7e027a988f`` (``clock_branches.rst``).
+
 2. Records
 ==========
 
@@ -102,6 +113,8 @@ The runs that decided something have a record of their own:
   and the trim by buffer flavour.
 * ``full_998ae3b.rst``: the run of the changed RTL with the new grid,
   the clock trim and the ECO stage, and its sign-off.
+* ``clock_branches.rst``: long clock wires split in the tree stage, and
+  the ECO's trims of late launch branches and port registers.
 * ``eco_incremental.rst``: the ECO stage with new cells and rerouting
   of the touched nets, stopped in the router's first pass. S marks the
   ECO session's timing before the new wires were drawn.

@@ -1,0 +1,115 @@
+=====================================
+Clock Branches: Long Wires and Single-Branch Trims
+=====================================
+
+1. Symptom
+==========
+
+Sign-off of ``6_final.2d5c5a8da4f93e2a`` missed setup at SS by 8.9 ps
+on one path and port-register skew at FF by 0.13 ps on one register.
+Both come from the clock tree, not from the data paths.
+
+The failing path starts at ``_086717_``, whose clock reaches it through
+a level-5 net of 14 leaf buffers and 42.5 fF. The far leaf buffer sees a
+64 ps input slew and takes 124.4 ps, so the launch arrives 105 ps after
+the capture register::
+
+    14   42.5   64.0   39.8  437.3 ^ clkbuf_5_0__f_decoder.check_state.decode_clk/Y (BUFx12_ASAP7_75t_R)
+     3    6.9   29.1  124.4  561.7 ^ clkbuf_leaf_163_decoder.check_state.decode_clk/Y (BUFx8_ASAP7_75t_R)
+                            -8.9   slack (VIOLATED)
+
+The port register is ``_105674_``, the head of scan chain 7. Sign-off
+counts it in func mode because the scan enable's case analysis leaves
+the checks on its SI pin, so the path from ``scan_in[7]`` makes it a
+port register::
+
+    0.044529 ns (at most 0.0444), _105674_/CLK at 0.3272, mean 0.2826; 1 of 464 port registers over
+
+The ECO's port measure had left out the chain heads, so the trim never
+looked at this register.
+
+2. Cause
+========
+
+``repair_clock_nets`` splits only clock wires over 151 um, and the
+level-5 nets of the decode_clk tree reach leaf buffers 85 to 119 um
+away (``clock_trim.rst``, section 2). The placement estimate of such a
+net is short of the routed wire, so its far leaves come out late after
+routing and no balance made on the estimate survives.
+
+3. Fix
+======
+
+The tree stage buffers every clock wire over 60 um
+(``repair_clock_nets -max_wire_length 60``). The ECO stage gains two
+trims on single branches, both in ``flow/clock_trim.tcl``. Each swaps
+one buffer one flavour faster, times the design again and keeps the
+swap only if setup WNS, setup TNS and hold WNS stay no worse (setup may
+use positive slack down to 2 ps, hold down to 3 ps), and no sink below
+comes within 8 ps of the earliest sink.
+
+* After the data-path swaps, each path that still misses setup has its
+  launch branch below the buffer it shares with the capture register
+  trimmed, nearest buffer first.
+* Last, each port register more than 36 ps from the mean latency at
+  either corner has its branch trimmed. Latency is taken midway between
+  the early and late arrival, and the mean is over every register, as
+  the port budgets read them. The chain heads behind ``scan_in`` are now
+  port registers.
+
+4. Trials
+=========
+
+4.1 Tree stage
+--------------
+
+Both trees were built on placement ``3_place.3e9ca048e6f2266d`` (commit
+``e22b5c7``). The old limit is tree stage ``4_cts.61d7ab118ff4caec`` of
+the flow at 8 threads. The 60 um tree was run by hand from the same
+placement at 6 threads and was then discarded, so its thread count
+differs from the flow's. The results are compared in the following
+table.
+
+=====================================  ===============  ===============
+Figure, tree stage estimate            Wires to 151 um  Wires to 60 um
+=====================================  ===============  ===============
+Long clock wires split                 2                15 (26 buffers)
+Skew after the trim, SS / FF           46.5 / 63.5 ps   58.7 / 51.8 ps
+Skew after repair, SS / FF             42.7 / 67.9 ps   62.8 / 57.1 ps
+Setup WNS after repair, SS             -10.2 ps         -0.1 ps
+Hold WNS after repair, FF              -5.7 ps          +1.0 ps
+Hold buffers                           2,933            2,764
+Clock buffers                          2,806            2,782
+=====================================  ===============  ===============
+
+4.2 ECO stage
+-------------
+
+The ECO of commit ``ac7f3e5`` was run by hand on the routed database
+``5_route.0410fc7e027a988f`` with its extraction, against the stage
+``5_eco.711d456d276da887`` that sign-off had read. The results are
+compared in the following table.
+
+=====================================  ==============  ==============
+Figure, ECO extraction, flow.sdc       Old ECO         With the trims
+=====================================  ==============  ==============
+Setup WNS, both corners                -8.9 ps         +2.8 ps
+Setup TNS, both corners                -8.9 ps         0.0 ps
+Hold WNS, both corners                 +5.0 ps         +5.0 ps
+Launch branches trimmed                n/a             1
+``_105674_`` off the mean at FF        44.5 ps         44.5 ps
+=====================================  ==============  ==============
+
+The launch trim made ``clkbuf_leaf_163`` one flavour faster, and the
+failing path went from -8.9 to +15.5 ps. On this database the port
+register could not be moved: its leaf and level-5 buffers were already
+SLVT, and every buffer above them cost 3.8 to 14.5 ps of setup or took
+hold from 5.0 to 2.7 ps. The ECO's measure of ``_105674_`` (327.2 ps
+against a mean of 282.6 ps at FF) equals sign-off's figures.
+
+5. Not checked
+==============
+
+Neither trial went through routing. Whether the 60 um tree keeps its
+balance once routed is shown only by the full run that follows it, and
+the trial tree was built at 6 threads, not the flow's 8.
