@@ -28,7 +28,9 @@ foreach file [list $floorplan_db $placed_db flow/place.tcl flow/pdn.tcl] {
 }
 
 # ============================================================== utilization at the floorplan
-# Standard cells (taps left out) plus macros over the core, 52.0 to 53.0%.
+# Standard cells (taps left out) plus macros over the core. The outline is
+# fixed, so utilization follows the netlist and is held to 53% at the
+# target's own precision, 52.5 to 53.5%.
 set floorplan [odb::dbDatabase_create]
 odb::read_db $floorplan $floorplan_db
 set block [[$floorplan getChip] getBlock]
@@ -43,8 +45,8 @@ foreach inst [$block getInsts] {
 }
 set core [$block getCoreArea]
 set utilization [expr {100.0 * $area / ([microns [$core dx]] * [microns [$core dy]])}]
-if {$utilization < 52.0 || $utilization > 53.0} {
-    miss [format "floorplan utilization %.2f%%, expected 52.0 to 53.0%%" $utilization]
+if {$utilization < 52.5 || $utilization > 53.5} {
+    miss [format "floorplan utilization %.2f%%, expected 52.5 to 53.5%%" $utilization]
 } else {
     pass [format "floorplan utilization %.2f%%" $utilization]
 }

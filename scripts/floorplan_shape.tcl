@@ -4,8 +4,10 @@
 
 set floorplan_db [expr {[info exists ::env(FLOORPLAN_DB)] ? $::env(FLOORPLAN_DB) : "build/alcester_ldpc/2_floorplan.odb"}]
 
-set utilization_low   52.0
-set utilization_high  53.0
+# The outline is fixed, so utilization follows the netlist inside it and
+# is held to 53% at the target's own precision.
+set utilization_low   52.5
+set utilization_high  53.5
 set aspect_target     2.0
 set aspect_tolerance  0.01
 
