@@ -65,10 +65,11 @@ comes within 8 ps of the earliest sink.
 
 Both trees were built on placement ``3_place.3e9ca048e6f2266d`` (commit
 ``e22b5c7``). The old limit is tree stage ``4_cts.61d7ab118ff4caec`` of
-the flow at 8 threads. The 60 um tree was run by hand from the same
-placement at 6 threads and was then discarded, so its thread count
-differs from the flow's. The results are compared in the following
-table.
+the flow at 8 threads. The 60 um tree was first run by hand from the
+same placement at 6 threads; the flow's own tree stage
+``4_cts.85fa45eaaf64c58b`` (commit ``ac7f3e5``, 8 threads) then gave the
+same figures to the last digit. The results are compared in the
+following table.
 
 =====================================  ===============  ===============
 Figure, tree stage estimate            Wires to 151 um  Wires to 60 um
@@ -111,5 +112,4 @@ against a mean of 282.6 ps at FF) equals sign-off's figures.
 ==============
 
 Neither trial went through routing. Whether the 60 um tree keeps its
-balance once routed is shown only by the full run that follows it, and
-the trial tree was built at 6 threads, not the flow's 8.
+balance once routed is shown only by the full run that follows it.

@@ -45,6 +45,7 @@ sign-off of 6_final.2d5c5a8     GDS          -8.9       n/a         +5.0 FF    0
 3_place.3e9ca048e6f2266d        placement    -4.1       -6.3        not run    n/a      n/a        84,892    11,061
 4_cts.61d7ab118ff4caec          clock tree   -10.2      -20.2       -5.7       n/a      n/a        95,420    n/a
 4_cts wires to 60 um (trial)    clock tree   -0.8       -1.0        +1.0       n/a      n/a        95,253    n/a
+4_cts.85fa45eaaf64c58b          clock tree   -0.8       -1.0        +1.0       n/a      n/a        95,253    n/a
 5_eco trims (trial)             ECO          +2.8 X     0 X         +5.0 X     0        n/a        94,169    n/a
 ==============================  ===========  =========  ==========  =========  =======  =========  ========  ========
 
