@@ -363,7 +363,9 @@ BUFx12, root BUFx12), sink clustering and wire estimates from M5's own
 resistance and capacitance. The five clock gates (front, decode,
 datapath, unload and send) each get a tree below them, and the ungated
 registers one of their own. The SRAM clock pins leave the clock net
-while the tree is built. Then:
+while the tree is built. Every clock wire over 60 um then gets a
+buffer (repair_clock_nets), since longer level-5 nets left their far
+leaves late once routed. Then:
 
 1. The tree builder's delay buffers above each branch are taken out,
    one at a time, while that lowers the variance of the register
@@ -427,7 +429,13 @@ the cells on paths that miss setup to a faster threshold flavour (RVT
 to LVT, LVT to SLVT). A cell's flavours share its outline and pins, so
 no wire changes. The trim reads each sink's late arrival in the SS and
 FF scenes and makes the latest branches one flavour faster while every
-sink below stays 8 ps after the earliest one. An ECO that inserts cells
+sink below stays 8 ps after the earliest one. Two trims on single
+branches follow, each swap timed again and kept only if setup, total
+negative slack and hold stay no worse. The launch branch of each path
+that still misses setup after the cell swaps is made faster below the
+buffer it shares with the capture register, and last every port
+register more than 36 ps from the mean latency at either corner has its
+branch made faster. An ECO that inserts cells
 and reroutes only their nets was built, and its router left violations
 (run record ECO with New Cells on the Routed Block).
 

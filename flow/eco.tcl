@@ -3,12 +3,14 @@
 # ----------------------------------------------------------------------------
 # The routed design is extracted and timed at both corners. The latest
 # clock branches, then the cells on the paths that miss setup, then the
-# late launch branches of paths that still miss, and last the branches of
+# late launch branches of paths that still miss, and then the branches of
 # late port registers, are swapped to a faster threshold flavour (RVT to
-# LVT, LVT to SLVT). The flavours of a cell share its outline and pin
-# shapes, so no wire changes and the routing stands as it is. Hold, slew
-# and capacitance misses would need new cells and wires: they are reported,
-# not repaired, and stay for sign-off to judge.
+# LVT, LVT to SLVT). Last, paths that miss hold get a slower launch branch
+# or a faster capture branch. The flavours of a cell share its outline and
+# pin shapes, so no wire changes and the routing stands as it is. Slew and
+# capacitance misses, and hold misses that the clock cannot mend, would
+# need new cells and wires: they are reported, not repaired, and stay for
+# sign-off to judge.
 
 source flow/setup.tcl
 source flow/corners.tcl
@@ -145,6 +147,12 @@ if {[sta::worst_slack_cmd max] < 0} {
 # Port registers late on the mean are trimmed last, once setup is known,
 # since each of their swaps must leave setup and hold no worse.
 trim_port_skew $reports/5_eco_port_trim.txt
+
+# Hold misses, which the skew trim can open, are mended on the clock side
+# last; data paths get no hold cells in this stage.
+if {[sta::worst_slack_cmd min] < 0} {
+    trim_hold_paths $reports/5_eco_hold_trim.txt
+}
 
 # ============================================================== after
 set after [eco_figures]
