@@ -565,16 +565,17 @@ proc trim_hold_paths {report_file {rounds 4}} {
         }
         foreach path_end $ends {
             lassign $path_end start end before
-            if {[get_property $start is_port] || [get_property $end is_port]} {
+            if {[get_property $start is_port] && [get_property $end is_port]} {
                 continue
             }
-            set launch [odb_inst $start]
-            set capture [odb_inst $end]
-            if {$launch eq "NULL" || $capture eq "NULL"} {
-                continue
+            set launch_chain {}
+            set capture_chain {}
+            if {![get_property $start is_port]} {
+                set launch_chain [trim_chain [odb_inst $start]]
             }
-            set launch_chain [trim_chain $launch]
-            set capture_chain [trim_chain $capture]
+            if {![get_property $end is_port]} {
+                set capture_chain [trim_chain [odb_inst $end]]
+            }
             set candidates {}
             foreach buffer $launch_chain {
                 if {$buffer in $capture_chain} {
