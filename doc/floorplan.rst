@@ -16,8 +16,9 @@ pins are in the middle of the south edge.
 
 Every figure in this document comes from the flow's runs on the full
 RTL, named by the stamp of the stage that made them. Sections 6 to 8
-give the run of commit ``998ae3b`` from synthesis
-``1_synth.266fbc6632a3894a`` to GDS, and section 5 names its own runs.
+give the run recorded in ``runs/full_ac7f3e5.rst`` from synthesis
+``1_synth.266fbc6632a3894a`` to GDS ``6_final.6d1d0137946e9774``, and
+section 5 names its own runs.
 The SRAM timing views are typical only, so timing figures that involve
 them are estimates.
 
@@ -324,25 +325,26 @@ site of padding on each side, repair_design, setup repair and detailed
 placement. Timing is taken at the slow corner with ideal clocks, the
 sign-off derates and uncertainty, and the clock gates in the paths.
 
-The results of run ``3_place.f16a9c5be716d7c9`` are listed in the
+The results of run ``3_place.3e9ca048e6f2266d`` are listed in the
 following table.
 
 ========================================  ==========================
 Figure                                    Value
 ========================================  ==========================
-Setup WNS, func mode                      +2.2 ps
-Setup TNS, func mode                      0 ps
-Setup WNS before setup repair             -139.1 ps
-Standard cells                            84,928
-Standard-cell area                        11,064 um2
-Utilization, cells and macros             56.5%
+Setup WNS, func mode                      -4.1 ps
+Setup TNS, func mode                      -6.3 ps
+Setup WNS before setup repair             -99.5 ps
+Standard cells                            84,892
+Standard-cell area                        11,061 um2
+Utilization, cells and macros             56.6%
 Scan flops (SDFHx1), 8 chains             11,328 (1,416 a chain)
 SLVT share of cells                       0.1%
 Run time: synthesis, floorplan, place     2, 1, 5 min
 ========================================  ==========================
 
 Before repair the worst path ends at a register behind the decode gate
-(_086723_). The framing paths from s_axis_tuser, which set the worst
+(_086723_), and the placed miss of -4.1 ps is closed in the tree stage.
+The placed figure is within the placed limit of -0.044 ns. The framing paths from s_axis_tuser, which set the worst
 slack of the frozen RTL, reach their registers through at most seven
 levels since the change of finding R15.
 
@@ -386,28 +388,30 @@ leaves late once routed. Then:
    repair (hold buffers HB1xp67 and HB2xp67, 10 ps margin) run at both
    corners, and the cells are legalized.
 
-The tree stage ``4_cts.9fe72ea74e821d90`` gave the figures in the
+The tree stage ``4_cts.85fa45eaaf64c58b`` gave the figures in the
 following table, at SS on the placement estimate.
 
 ========================================  ==========================
 Figure                                    Value
 ========================================  ==========================
-Delay buffers taken out                   2 (16 left)
-Pad buffers                               1,589
-Buffers swapped by the trim               23
-Clock buffers in all                      3,094
-Hold buffers                              2,807
-Mean arrival, func, SS                    561.8 ps
-Spread over every sink, func, SS          68.7 ps
-Setup WNS, func, SS                       -25.6 ps
-Hold WNS, func, SS                        +3.5 ps
+Clock wires split at 60 um               15 (26 buffers)
+Delay buffers taken out                   1 (18 left)
+Pad buffers                               1,273
+Buffers swapped by the trim               78
+Clock buffers in all                      2,782
+Hold buffers                              2,764
+Mean arrival, func, SS                    568.4 ps
+Spread over every sink, func, SS          62.8 ps
+Setup WNS, func, SS                       -0.1 ps
+Hold WNS, func, FF                        +1.0 ps
 ========================================  ==========================
 
 The routed tree does not keep this balance, so the ECO stage trims it
 again against the extracted wires (section 8).
 
-``runs/clock_tree_balance.rst`` and ``runs/clock_trim.rst`` record why
-each step is there and what it gained.
+``runs/clock_tree_balance.rst``, ``runs/clock_trim.rst`` and
+``runs/clock_branches.rst`` record why each step is there and what it
+gained.
 
 8. Routing and ECO
 ==================
@@ -439,21 +443,25 @@ branch made faster. An ECO that inserts cells
 and reroutes only their nets was built, and its router left violations
 (run record ECO with New Cells on the Routed Block).
 
-The run of commit ``998ae3b`` gave the figures in the following table.
+The run recorded in ``runs/full_ac7f3e5.rst`` (route
+``5_route.62ea2ef5f20aef1c``, ECO ``5_eco.880581d5daa15919``) gave the
+figures in the following table.
 
 ==========================================  ==============================
 Figure                                      Value
 ==========================================  ==============================
 Global route overflow                       0
 Router violations                           0
-Setup WNS at global route, after repair     -55.0 ps (flow.sdc)
-Hold WNS at global route, after repair      -2.4 ps (flow.sdc)
-Clock buffers swapped by the ECO trim       56
-Skew after the trim, SS and FF              51.3 and 74.4 ps
-Cells swapped for setup                     106
-Setup WNS, func, SS, final                  -8.9 ps, one endpoint
-Hold WNS, func, FF, final                   +5.0 ps
+Setup WNS at global route, after repair     +7.8 ps (flow.sdc)
+Hold WNS at global route, after repair      +14.6 ps (flow.sdc)
+Clock buffers swapped by the ECO trim       39
+Clock buffers swapped by the hold pass      6
+Skew after the trim, SS and FF              63.3 and 66.5 ps
+Cells swapped for setup                     21
+Setup WNS, func, SS, final                  +5.1 ps
+Hold WNS, func, SS and FF, final            +1.1 and +2.3 ps
 ==========================================  ==============================
 
-Routing took 104 minutes on eight threads, against 62 with the sparser
-grid of the run before.
+Detailed routing took 71 minutes on eight threads, against 104 in the
+run before, whose longer clock wires left more setup and hold to repair
+at global route.

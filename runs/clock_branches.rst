@@ -108,8 +108,40 @@ SLVT, and every buffer above them cost 3.8 to 14.5 ps of setup or took
 hold from 5.0 to 2.7 ps. The ECO's measure of ``_105674_`` (327.2 ps
 against a mean of 282.6 ps at FF) equals sign-off's figures.
 
+4.3 Hold after routing
+----------------------
+
+The run of commit ``ac7f3e5`` routed the 60 um tree as
+``5_route.62ea2ef5f20aef1c``. Its ECO stage ``5_eco.4314759e8bde6107``
+reached setup +5.1 ps (from -7.4) with 21 cell swaps and no launch trim,
+and every port register within 39.3 ps of the mean, but hold stayed at
+-5.5 ps (TNS -13.1 ps) after the skew trim's 39 swaps::
+
+    converter.staging[37]_reg/SI (SDFHx1_ASAP7_75t_R)  581.41  575.86   -5.55 (VIOLATED)
+    decoder.check_state.check_state.macro/wd_in[99] (fakeram_256x128)  377.86  374.34   -3.52 (VIOLATED)
+    decoder.posterior.posterior_bank3.macro/wd_in[51] (fakeram_256x128)  382.99  379.98   -3.01 (VIOLATED)
+
+The ECO therefore ends with a hold pass on the clock side
+(``flow/clock_branch.tcl``): for each path that misses hold, the launch
+branch below the shared buffer is made one flavour slower, or else the
+capture branch one flavour faster, under the same conditions as the
+other single-branch trims, and with no sink pushed past the latest one.
+By hand on the same routed database, the pass mended the five SRAM
+paths with five swaps (hold TNS -13.1 to -5.5 ps). It skipped the last
+miss, which runs from the port ``scan_in[5]`` to the head of chain 5, so
+paths from an input port now move the capture branch and paths to an
+output the launch branch.
+
+The first versions of the single-branch trims lived in
+``flow/clock_trim.tcl``, which the tree stage also reads, so changing
+them there changed the tree stage's content stamp and would have
+rerouted the block. That file stays as it was for tree stage
+``4_cts.85fa45eaaf64c58b``, and the ECO stage sources the new versions
+from ``flow/clock_branch.tcl`` after it.
+
 5. Not checked
 ==============
 
-Neither trial went through routing. Whether the 60 um tree keeps its
-balance once routed is shown only by the full run that follows it.
+The trials of sections 4.1 and 4.2 did not go through routing; the full
+run that followed them is recorded in ``full_ac7f3e5.rst``. The hold
+pass for port paths was first run in that full run, not by hand.

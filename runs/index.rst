@@ -46,6 +46,9 @@ sign-off of 6_final.2d5c5a8     GDS          -8.9       n/a         +5.0 FF    0
 4_cts.61d7ab118ff4caec          clock tree   -10.2      -20.2       -5.7       n/a      n/a        95,420    n/a
 4_cts wires to 60 um (trial)    clock tree   -0.8       -1.0        +1.0       n/a      n/a        95,253    n/a
 4_cts.85fa45eaaf64c58b          clock tree   -0.8       -1.0        +1.0       n/a      n/a        95,253    n/a
+5_route.62ea2ef5f20aef1c        route        +7.8 GR    0 GR        +14.6 GR   0        0 router   n/a       n/a
+5_eco.4314759e8bde6107          ECO          +5.1 X     0 X         -5.5 X     0        0 router   92,198    11,801
+5_eco.880581d5daa15919          ECO          +5.1 X     0 X         +2.3 X     0        0 router   92,198    11,801
 5_eco trims (trial)             ECO          +2.8 X     0 X         +5.0 X     0        n/a        94,169    n/a
 ==============================  ===========  =========  ==========  =========  =======  =========  ========  ========
 
@@ -86,7 +89,10 @@ The rows from ``3_place.3e9ca048e6f2266d`` on follow the fixed outline
 (commit ``e22b5c7``). Its tree stage was routed only in part before the
 tree with clock wires split at 60 um replaced it; that tree and the ECO
 trims were first tried by hand, the ECO on the routed database
-``5_route.0410fc7e027a988f`` (``clock_branches.rst``).
+``5_route.0410fc7e027a988f`` (``clock_branches.rst``). The rows from
+``4_cts.85fa45eaaf64c58b`` on are the full run at the fixed outline
+(``full_ac7f3e5.rst``); its first ECO stage left hold misses, and the
+second, with the hold pass, is the one that sign-off read.
 
 2. Records
 ==========
@@ -116,6 +122,8 @@ The runs that decided something have a record of their own:
   the clock trim and the ECO stage, and its sign-off.
 * ``clock_branches.rst``: long clock wires split in the tree stage, and
   the ECO's trims of late launch branches and port registers.
+* ``full_ac7f3e5.rst``: the run at the fixed outline with the 60 um
+  clock wires and the ECO's single-branch trims, and its sign-off.
 * ``eco_incremental.rst``: the ECO stage with new cells and rerouting
   of the touched nets, stopped in the router's first pass. S marks the
   ECO session's timing before the new wires were drawn.
