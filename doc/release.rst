@@ -78,3 +78,25 @@ Port timing of the Liberty models    write_timing_model leaves out the 5% derate
                                      keeps one clock-to-output table per output, the
                                      latest (Alcester-LDPC Integration, section 5.3)
 ===================================  ==================================================
+
+5. After Release 1.0
+====================
+
+The run at the fixed outline (run record Full Run at the Fixed Outline,
+final database ``6_final.6d1d0137946e9774``) closes three of the four
+open items of release 1.0, as listed in the following table. Its views
+replace those of release 1.0 under ``views/``. It is not a release,
+because its first stages were reused from another clone rather than
+built by one ``make signoff`` from a clean checkout of its own commit.
+
+==========================  ==================================  ==================================
+Item                        Release 1.0                         Run at the fixed outline
+==========================  ==================================  ==================================
+Setup, func, SS             -8.9 ps at 1 endpoint               +5.1 ps
+Port-register skew, FF      44.5 ps at 1 of 464 registers       25.3 ps, worst register
+Die area                    41,216 um2                          41,176.6 um2
+Mutants caught              24 of 30                            24 of 30 (open)
+==========================  ==================================  ==================================
+
+The estimates of section 4 and the derates left out of the Liberty
+models apply to these views too.

@@ -88,4 +88,48 @@ limit).
 3. Sign-off
 ===========
 
-To be filled from the sign-off run.
+The first complete sign-off run, from ``make signoff`` at commit
+``0039c31``, failed slack and clocks only on their pending rows::
+
+    fail pending/setup/func/SS: nothing fails under the pending row alcester_ldpc:slack:setup/func/SS: remove the row
+    fail pending/port_skew/func/*/core_clk: nothing fails under the pending row ...: remove the row
+
+It was stopped after 24 checks had reported, the setup, port-skew and
+die-area rows were removed (``f584698``), and ``make signoff
+SIGNOFF_ARGS=--record`` ran again in full on the same database. It
+ended:
+
+::
+
+    SIGNOFF OPEN alcester_ldpc (not signed off): 27 passed; open: mutants; not applicable: lock, frozen, antenna, levels, faults, record
+
+The own checks ran beside the sign-off run on the same database, and
+again after it inside ``make signoff``, and all passed. The figures
+before and after are listed in the following table.
+
+==============================  ========================  ========================
+Figure                          6_final.2d5c5a8d          6_final.6d1d0137
+==============================  ========================  ========================
+Setup, func, SS                 -8.9 ps, 1 endpoint       +5.1 ps
+Setup, func, TT and FF          +144.0, +200.8 ps         +145.0, +204.2 ps
+Hold, SS, TT, FF                +10.5, n/a, +5.0 ps       +1.1, +1.5, +2.3 ps
+Shift and capture setup, SS     +503.2 ps                 +525.4 ps
+Port-register skew, worst       44.5 ps (FF)              25.3 ps
+Die area                        41,216 um2 (over)         41,176.6 um2
+IR drop                         0.72%                     0.75% (5.3 mV)
+Power, workload at TT           88.3 mW                   87.9 mW
+Skew over every sink, own, SS   51.3 ps                   63.3 ps
+Skew over every sink, own, FF   74.4 ps                   66.5 ps
+SLVT share, own                 0.78%                     0.36%
+Idle over decode, own           4.3%                      4.8%
+Standard cells at the end       94,169                    92,198
+Mutants                         24 of 30                  24 of 30
+==============================  ========================  ========================
+
+Hold at SS (+1.1 ps) is now the thinnest margin. It is set by the
+port-path reference: the SDC counts input budgets from the register
+nearest the mean arrival, and that register changes once the ECO's
+swaps move the tree, so a session that reads the SDC on the swapped
+database reads port paths about 1 ps worse than the ECO session did.
+Not done: a run from one clean checkout of a single commit through
+every stage (section 1).

@@ -49,6 +49,7 @@ sign-off of 6_final.2d5c5a8     GDS          -8.9       n/a         +5.0 FF    0
 5_route.62ea2ef5f20aef1c        route        +7.8 GR    0 GR        +14.6 GR   0        0 router   n/a       n/a
 5_eco.4314759e8bde6107          ECO          +5.1 X     0 X         -5.5 X     0        0 router   92,198    11,801
 5_eco.880581d5daa15919          ECO          +5.1 X     0 X         +2.3 X     0        0 router   92,198    11,801
+sign-off of 6_final.6d1d013     GDS          +5.1       n/a         +1.1 SS    0        0          92,198    11,801
 5_eco trims (trial)             ECO          +2.8 X     0 X         +5.0 X     0        n/a        94,169    n/a
 ==============================  ===========  =========  ==========  =========  =======  =========  ========  ========
 

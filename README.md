@@ -15,76 +15,82 @@ over nine SRAMs. The macro is one of eight in an SSD controller.
 
 Each figure names the run that made it: a flow stage by its content
 stamp, or a make target. Sign-off figures come from the complete
-`signoff run --record` on `6_final.2d5c5a8da4f93e2a` (route `5_route.0410fc7e027a988f`,
-ECO `5_eco.711d456d276da887`) of commit `d85c7da` (stages through routing from `998ae3b`, whose inputs to them are the same), recorded in `runs/signoff.csv` and
-`runs/full_998ae3b.rst`. The SRAMs have typical views only, so every
-timing figure through them is an estimate.
+`make signoff SIGNOFF_ARGS=--record` on `6_final.6d1d0137946e9774`
+(route `5_route.62ea2ef5f20aef1c`, ECO `5_eco.880581d5daa15919`) at
+commit `f584698`, recorded in `runs/signoff.csv` and
+`runs/full_ac7f3e5.rst`. The stages through routing were made from an
+empty build folder at commit `ac7f3e5` and reused by content stamp; the
+ECO stage onwards were made at `e0f27bd`. The SRAMs have typical views
+only, so every timing figure through them is an estimate.
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
-| Clock, func setup at SS | 0.888 ns, slack 0 | -8.9 ps, 1 of 23,916 endpoints (open) | sign-off |
-| Setup at TT and FF | slack 0 | +144.0 ps TT, +200.8 ps FF | sign-off |
-| Hold, every mode and corner | slack 0 | +5.0 ps at FF, +10.5 ps at SS | sign-off |
-| Shift and capture setup | 5.0 ns | +503.2 ps at SS | sign-off |
-| Placed func WNS at SS | -0.044 ns or better | +2.2 ps, ideal clocks | `3_place.f16a9c5be716d7c9` |
+| Clock, func setup at SS | 0.888 ns, slack 0 | +5.1 ps | sign-off |
+| Setup at TT and FF | slack 0 | +145.0 ps TT, +204.2 ps FF | sign-off |
+| Hold, every mode and corner | slack 0 | +1.1 ps at SS, +1.5 ps at TT, +2.3 ps at FF, in func, shift and capture | sign-off |
+| Shift and capture setup | 5.0 ns | +525.4 ps at SS | sign-off |
+| Placed func WNS at SS | -0.044 ns or better | -4.1 ps, ideal clocks | `3_place.3e9ca048e6f2266d` |
 | Throughput at budget 6 | 680 Mb/s | 680.2 Mb/s (S(6) = 8,582 cycles) | `make bench`, `+test=workload` |
-| Bench | every run passes | 15 of 15 items, bit-exact against the model | `make bench` |
-| Gate simulation | every run passes | synthesized and final netlists, every run from every start | sign-off |
+| Bench | every run passes | 15 of 15 items, bit-exact against the model | sign-off |
+| Gate simulation | every run passes | synthesized and final netlists, every run from every start (24 of 24) | sign-off |
 | Coverage | 90% of lines and branches | 100% lines, 99.5% branches | sign-off |
 | Mutants | 26 of 30, 14 of 20 in control | 24 of 30 (open), control 16 of 20 | sign-off |
-| Skew over every sink | 80 ps | 51.3 ps at SS, 74.4 ps at FF | `make own-checks` |
-| Port-register skew | 44.4 ps (5%) | passes at SS and TT; 44.5 ps at FF, 1 of 464 registers (open) | sign-off |
-| Slew, capacitance, fanout | 320 ps and Liberty | no violation | sign-off |
-| SLVT share | 32% of cells | 0.78% | `make own-checks` |
-| Idle over full-decode power | 15% | 4.3% (1.87 mW idle, 43.49 mW decode, standard cells) | `make own-checks` |
-| Power, workload at TT | none | 88.3 mW, 56.3 mW of it in the SRAMs (estimate) | sign-off |
-| IR drop | 3% per rail | 0.72% (5.1 mV) | sign-off |
-| Utilization at floorplan | 53% | 52.99% | `2_floorplan.7358e4b06c897fa2` |
-| Outline | 2:1, long side east-west | 1.998:1 (core) | `2_floorplan.7358e4b06c897fa2` |
-| Die area | at most 41,177 um2 | 41,216 um2 (open) | sign-off |
-| Planned size | 80,000 cells (corrected from 50,000) | 79,729 logic cells synthesized, 94,169 placed at the end (taps and fill aside) | sign-off |
-| Routing | no overflow, no violation, M1 to M7 | 0 overflow, 0 violations; sign-off routing passes | `5_route.0410fc7e027a988f` |
-| DRC, LVS | no marker beyond a stock block's | none; LVS passes | sign-off |
-| Hand-off views | committed views equal the built ones | rebuilt passes, 10 of 10 | `7_views.910e6e818d55940a` |
+| Skew over every sink | 80 ps | 63.3 ps at SS, 66.5 ps at FF | `make own-checks` |
+| Port-register skew | 44.4 ps (5%) | 25.3 ps, worst port register at any corner | sign-off |
+| Slew, capacitance, fanout | 320 ps and Liberty | no violation (19 of 19 items) | sign-off |
+| SLVT share | 32% of cells | 0.36% | `make own-checks` |
+| Idle over full-decode power | 15% | 4.8% (2.07 mW idle, 42.83 mW decode, standard cells) | `make own-checks` |
+| Power, workload at TT | none | 87.9 mW, 56.3 mW of it in the SRAMs (estimate) | sign-off |
+| IR drop | 3% per rail | 0.75% (5.3 mV) | sign-off |
+| Utilization at floorplan | 53% | 53.04% at the fixed outline | `2_floorplan.bde0794adf227daa` |
+| Outline | 2:1, long side east-west | 1.996:1 (core) | `2_floorplan.bde0794adf227daa` |
+| Die area | at most 41,177 um2 | 41,176.6 um2 (284.526 x 144.720 um) | sign-off |
+| Planned size | 80,000 cells (corrected from 50,000) | 79,729 logic cells synthesized, 92,198 placed at the end (taps and fill aside) | `6_final.6d1d0137946e9774` |
+| Routing | no overflow, no violation, M1 to M7 | 0 overflow, 0 violations; sign-off routing passes | `5_route.62ea2ef5f20aef1c` |
+| DRC, LVS | no marker beyond a stock block's | none; LVS passes (7 of 7) | sign-off |
+| Hand-off views | committed views equal the built ones | rebuilt passes, 10 of 10 | `7_views.5cc1cae66a9c2dba` |
 | Four-state reset | no control output unknown | passes | `make own-checks` |
 | Scan shift | every chain | 8 chains of 1,416 flops, intact | `make own-checks` |
 
 ## Status
 
-The design is not signed off. The complete sign-off run ended SIGNOFF
-FAIL with 20 checks passing; the rows of the pending list it found
-passing have since been removed, and the rebuilt check was run again
-after the views were committed. Four misses stand in `signoff/pending`
-with their figures and causes:
+The design is not signed off. The complete sign-off run ended
 
-- setup at SS, -8.9 ps at one endpoint behind the decode gate, whose
-  launch register hangs at the far end of a long level-5 clock net;
-- port-register skew at FF, 44.5 ps against 44.4 at one register;
-- die area, 41,216 um2 against the locked 41,177 um2, since the
-  floorplan still sizes the core from the netlist's own area;
-- mutants, 24 of 30 against 26, after three attempts on each survivor.
+    SIGNOFF OPEN alcester_ldpc (not signed off): 27 passed; open: mutants
 
-Closed since the previous sign-off: the input framing path (R15), the
-final netlist's testmode run (R16), hold at FF, slew, IR drop (from
-5.7% to 0.72%) and the skew over every sink (from 98.5 to 51.3 ps at
-SS, with the own check now reading its extraction). The ECO stage trims
-the routed clock tree and swaps threshold flavours; an ECO that inserts
-cells and reroutes only their nets was built and left router
-violations, so it is not in the flow (`runs/eco_incremental.rst`).
+and every own check passed. One miss stands in `signoff/pending`: the
+benches catch 24 of 30 drawn mutants against 26 (16 of 20 in control
+logic, which passes). Three attempts from the ports on each of the six
+survivors, listed in the pending row, did not reach them.
+
+Closed since release 1.0, each at its cause (`runs/clock_branches.rst`,
+`runs/full_ac7f3e5.rst`): the die area, by sizing the core from the
+fixed outline; setup at SS and port-register skew, by buffering the
+tree's clock wires over 60 um, which had come out late once routed, and
+by trimming single clock branches by threshold flavour in the ECO
+stage; and the hold misses that the ECO's skew trim opened, by a hold
+pass on the clock side. The first complete sign-off run of this
+database failed slack and clocks only on their pending rows, which
+were then removed, and the run was repeated in full. Hold at SS is the
+thinnest margin, +1.1 ps.
 
 There is one hierarchy level, so there is no flat timing across levels
 to run.
 
-## Release 1.0
+## Release
 
-Release 1.0 is the commit tagged `v1.0`. `doc/release.rst` lists the
-hand-off views, the open items and the figures that are estimates, and
-`doc/integration.rst` gives what the controller needs to place and time
-the macro. `make views` builds the views (GDS, LEF abstract, Liberty
-models of func, shift and capture at SS, TT and FF, netlists with and
-without physical cells, SPEF for each corner, and the SDC of each mode)
-into `build/alcester_ldpc/views`, and `make signoff` builds them before
-the sign-off run. The LEF and Liberty files are also committed under
+Release 1.0 is the commit tagged `v1.0` (`d3685e7`), made from run
+`6_final.2d5c5a8da4f93e2a`, which missed setup, port-register skew and
+the die area; `doc/release.rst` records it. The figures above come from
+a later run and are not yet a release: a release needs a complete
+`make signoff` from a clean checkout of its own commit, and the run
+above reused its first stages from another clone. `doc/integration.rst`
+gives what the controller needs to place and time the macro.
+`make views` builds the views (GDS, LEF abstract, Liberty models of
+func, shift and capture at SS, TT and FF, netlists with and without
+physical cells, SPEF for each corner, and the SDC of each mode) into
+`build/alcester_ldpc/views`, and `make signoff` builds them before the
+sign-off run. The LEF and Liberty files are also committed under
 `views/`, and sign-off compares them with the ones just built.
 
 ## Use
