@@ -14,10 +14,10 @@ are on the south edge.
 
 Every figure in this document names the run that made it. Layout and
 model figures come from ``make views`` (stamp
-``7_views.910e6e818d55940a``) on the final database
-``6_final.2d5c5a8da4f93e2a``, and sign-off figures from the complete
-sign-off run on the same database, recorded in the run record Full Run
-with the Changed RTL. The SRAMs have typical views only, which every
+``7_views.5cc1cae66a9c2dba``) on the final database
+``6_final.6d1d0137946e9774``, which the flow built at commit e0f27bd.
+Sign-off and own-check figures name their database where they are
+given. The SRAMs have typical views only, which every
 corner reads, so every timing, power and IR figure that involves an
 SRAM is an estimate. The layout and model figures are refreshed from
 the next final database by::
@@ -67,14 +67,15 @@ checked.
 2.1 Size and orientation
 ------------------------
 
-The outline and the core are listed in the following table.
+The outline and the core, from ``make views``
+(``7_views.5cc1cae66a9c2dba``), are listed in the following table.
 
 ==========================  ==================================
 Quantity                    Value
 ==========================  ==================================
-Outline (die)               284.796 x 144.720 um
-Area                        41,215.7 um2
-Core                        280.476 x 140.400 um at 2.160, 2.160
+Outline (die)               284.526 x 144.720 um
+Area                        41,176.6 um2
+Core                        280.206 x 140.400 um at 2.160, 2.160
 Signal routing layers       M2 to M7
 Supply pins                 M9
 ==========================  ==================================
@@ -124,15 +125,17 @@ min_clock_tree_path and max_clock_tree_path of the clk pin.
 =======  ==========  ==========  ==========  ================  ================
 Corner   Earliest    Latest      Mean        Earliest derated  Latest derated
 =======  ==========  ==========  ==========  ================  ================
-SS       441.4       502.7       473.4       419.3             527.9
-TT       317.4       389.5       345.0       301.5             409.0
-FF       240.0       322.3       269.1       228.0             338.5
+SS       492.0       573.5       521.9       467.4             602.2
+TT       349.6       416.9       371.2       332.1             437.8
+FF       266.2       339.9       284.1       252.8             356.9
 =======  ==========  ==========  ==========  ================  ================
 
-Times are in ps, from ``make views`` (``7_views.910e6e818d55940a``).
+Times are in ps, from ``make views`` (``7_views.5cc1cae66a9c2dba``).
 Sign-off drove the clk pin from a BUFx4 (the input driver of func.sdc),
-whose delay and slew raise the arrivals, and gave a clock latency of
-516 ps at SS.
+whose delay and slew raise the arrivals. The sign-off of
+6_final.2d5c5a8, on the earlier database, gave a clock latency of
+516 ps at SS, and the sign-off of the present database has not yet
+reported one.
 
 The controller's tree must deliver the clk edge to each instance ahead
 of the controller's own registers by about the mean insertion delay, so
@@ -143,9 +146,10 @@ counted from the register nearest that mean.
 -------------
 
 The clk pin is a single M5 pin on the south edge. It has a capacitance
-of 15.9 fF in the SS model. The macro's tree was balanced for a
-BUFx4-class driver at the pin, and a weaker driver adds its slew to
-every sink's arrival.
+of 1.84 fF in the SS model of ``7_views.5cc1cae66a9c2dba`` (1.93 fF at
+TT and 2.06 fF at FF), and drives a single BUFx6f. The macro's tree
+was balanced for a BUFx4-class driver at the pin, and a weaker driver
+adds its slew to every sink's arrival.
 
 4. Pins
 =======
@@ -154,8 +158,9 @@ every sink's arrival.
 ---------------
 
 The signal pins are listed by edge in the following table. Positions
-are the pin centres along the edge, from the instance's origin, in R0.
-Each pin is 0.024 um wide and reaches 0.084 um into the outline.
+are the pin centres along the edge, from the instance's origin, in R0,
+as written by ``make views`` (``7_views.5cc1cae66a9c2dba``). Each pin is
+0.024 um wide and reaches 0.084 um into the outline.
 
 ===============  ===  =====  =====  =====  ============================
 Port             Dir  Pins   Edge   Layer  Position (um)
@@ -170,19 +175,19 @@ m_axis_tuser     out  1      east   M4     y 72.828
 m_axis_tlast     out  1      east   M4     y 69.180
 m_axis_tvalid    out  1      east   M4     y 73.980
 m_axis_tready    in   1      east   M4     y 72.732
-clk              in   1      south  M5     x 127.452
-scan_in          in   8      south  M5     x 127.548 to 128.220
-rst_n            in   1      south  M5     x 142.908
-scan_out         out  8      south  M5     x 142.044 to 142.812
-test_mode        in   1      south  M5     x 141.948
-scan_en          in   1      south  M5     x 142.428
+clk              in   1      south  M5     x 127.356
+scan_in          in   8      south  M5     x 127.452 to 128.124
+rst_n            in   1      south  M5     x 141.756
+scan_out         out  8      south  M5     x 141.852 to 142.716
+test_mode        in   1      south  M5     x 142.044
+scan_en          in   1      south  M5     x 142.524
 ===============  ===  =====  =====  =====  ============================
 
 The edges hold 76 pins (west), 68 (east) and 20 (south). The bus bits
 interleave along the edge, and the order of every bit is in the LEF.
 
 In the GDS, the drawn metal of each signal pin stops short of the edge,
-by 0.060 um on the west edge, 0.048 um on the east edge and 0.016 um on
+by 0.060 um on the west edge, 0.066 um on the east edge and 0.016 um on
 the south edge, and only the pin purpose (datatype 251 of M4 and M5)
 reaches the edge itself. A wire of the controller must therefore reach
 the inner end of the pin, 0.084 um into the outline, to overlap the
@@ -192,7 +197,8 @@ drawn metal in the merged layout.
 ---------------
 
 VDD and VSS are 26 straps each on M9, 1.6 um wide, from y 2.151 to
-142.569 um, as listed in the following table.
+142.569 um, as listed in the following table (abstract of
+``7_views.5cc1cae66a9c2dba``).
 
 ======  =====  ==============================  ========
 Net     Layer  Left edges (um)                 Pitch
@@ -246,13 +252,13 @@ input must stay, and the clock-to-output range is taken at 10 fF.
 ===============  ===========  ===========  ===========  ===========  ===========  ===========
 Ports            Setup SS     Hold SS      Setup TT     Hold TT      Setup FF     Hold FF
 ===============  ===========  ===========  ===========  ===========  ===========  ===========
-s_axis_tdata     -116.4       358.2        -99.8        263.1        -83.7        204.1
-s_axis_tuser     -58.8        342.4        -22.7        246.9        3.2          188.1
-s_axis_tlast     -84.6        354.1        -41.9        255.7        -12.6        197.9
-s_axis_tvalid    -57.8        331.5        -23.2        239.5        1.8          182.7
-m_axis_tready    -256.9       390.9        -193.3       280.9        -153.0       213.0
-scan_in          -178.4       401.4        -169.7       284.5        -145.6       214.6
-rst_n            -465.0                    -324.3                    -244.2
+s_axis_tdata     -224.9       430.9        -167.5       305.8        -128.4       230.3
+s_axis_tuser     -127.8       400.5        -90.8        281.5        -60.8        212.3
+s_axis_tlast     -207.4       417.4        -153.4       295.2        -117.8       222.1
+s_axis_tvalid    -145.2       407.7        -95.8        287.8        -63.0        216.8
+m_axis_tready    -317.1       436.4        -225.7       307.0        -170.4       232.1
+scan_in          -291.6       450.6        -213.1       317.2        -154.1       238.7
+rst_n            -520.9                    -365.8                    -274.0
 ===============  ===========  ===========  ===========  ===========  ===========  ===========
 
 The clock-to-output times are listed in the following table.
@@ -260,20 +266,19 @@ The clock-to-output times are listed in the following table.
 ===============  ==================  ==================  ==================
 Ports            SS                  TT                  FF
 ===============  ==================  ==================  ==================
-m_axis_tdata     824.5 to 879.7      578.7 to 623.2      438.0 to 477.0
-m_axis_tuser     848.0 to 853.7      590.2 to 592.7      442.4 to 443.0
-m_axis_tlast     852.1 to 859.0      593.3 to 596.2      445.0 to 445.8
-m_axis_tvalid    854.6 to 857.4      596.8 to 599.2      447.7 to 451.0
-s_axis_tready    758.2 to 777.3      534.4 to 540.1      404.8 to 406.2
-scan_out         722.8 to 877.3      509.8 to 646.8      385.5 to 511.6
+m_axis_tdata     884.2 to 929.8      611.2 to 647.6      453.4 to 488.7
+m_axis_tuser     892.9 to 899.3      618.5 to 620.1      461.0 to 461.6
+m_axis_tlast     896.3 to 903.9      621.1 to 623.1      463.2 to 463.7
+m_axis_tvalid    856.4 to 883.9      601.1 to 613.9      452.9 to 460.2
+s_axis_tready    886.9 to 891.9      618.5 to 626.6      465.1 to 474.2
+scan_out         780.6 to 902.7      543.7 to 644.1      407.7 to 497.2
 ===============  ==================  ==================  ==================
 
 Times are in ps, from the models of ``make views``
-(``7_views.910e6e818d55940a``), written under the sign-off SDC without
+(``7_views.5cc1cae66a9c2dba``), written under the sign-off SDC without
 an input driver. The tool leaves the SDC's derates out of them (section
-5.3). The long
-hold times and clock-to-output times are the insertion delay of section
-3.1 seen from the pin: a controller whose tree reaches the instance's
+5.3). The long hold times and clock-to-output times are the insertion
+delay of section 3.1 seen from the pin: a controller whose tree reaches the instance's
 clk pin about one mean insertion delay before its own registers sees
 the budgets of section 5.1.
 
@@ -349,10 +354,10 @@ Eight instances at the workload draw an estimated 706.5 mW.
 7. Blockages and Keep-outs
 ==========================
 
-The abstract obstructs M1 to M9, and the threshold-implant layers, over
-the whole outline from y 0 to 143.924 um, except for the openings
-listed in the following table. The top 0.796 um of the outline holds no
-metal of the macro.
+The abstract of ``7_views.5cc1cae66a9c2dba`` obstructs M1 to M9, and
+the threshold-implant layers, over the whole outline from y 0 to
+143.924 um, except for the openings listed in the following table. The
+top 0.796 um of the outline holds no metal of the macro.
 
 =====  ======================================  ==================================
 Layer  Opening                                 Purpose
@@ -369,20 +374,21 @@ M9     Each supply strap                       Supply pins
 The controller may not route over the macro on any layer, M8 and M9
 included, since the grid uses them. The distance from each edge of the
 outline to the nearest metal of the macro, pins' drawn metal included,
-is listed in the following table (um, from the GDS).
+is listed in the following table (um, from the GDS of
+``7_views.5cc1cae66a9c2dba``).
 
 =====  ======  ======  ======  ======
 Layer  West    East    South   North
 =====  ======  ======  ======  ======
 M1     2.160   2.160   2.151   2.151
-M2     0.571   0.103   1.962   0.801
-M3     0.108   0.108   0.091   0.796
-M4     0.060   0.066   0.096   0.984
-M5     2.880   2.934   0.016   0.869
-M6     3.483   2.923   3.264   0.816
-M7     3.494   6.522   7.260   0.805
-M8     3.450   6.478   7.260   6.260
-M9     6.760   14.566  2.151   2.151
+M2     0.571   0.103   1.881   0.801
+M3     0.576   0.108   0.091   0.796
+M4     0.060   0.066   0.096   0.936
+M5     2.631   2.160   0.016   0.925
+M6     2.652   2.923   3.008   0.944
+M7     2.663   4.053   4.638   0.933
+M8     2.631   2.160   4.060   6.860
+M9     4.060   6.266   2.151   2.151
 =====  ======  ======  ======  ======
 
 A neighbour may abut any edge. The macro comes closer to the outline
