@@ -285,28 +285,37 @@ the budgets of section 5.1.
 5.3 Model accuracy
 ------------------
 
-The models were compared at SS with the flat block, under the same port
-budgets (run record Hand-off Views against the Flat Block). They are
-optimistic by the margins listed in the following table, which the
-controller must add to the models' slack until the views are corrected.
+The func models of ``7_views.5cc1cae66a9c2dba`` were compared at SS by
+``make views-check`` with the flat block ``6_final.6d1d0137946e9774``
+and its SPEF, under the same port budgets, once with the input drivers
+of func.sdc and once without them, as described in the run record
+Hand-off Views against the Flat Block. The models are optimistic at
+every port. The margins listed in the following table are the larger
+difference of the two variants, rounded up to the next ps, and the
+controller must add them to the models' slack until the views are
+corrected.
 
 =====================  ===================  ===================
 Ports                  Setup margin (ps)    Hold margin (ps)
 =====================  ===================  ===================
-Inputs                 38                   52
-scan_out               45                   87
-s_axis_tready          41                   139
-m_axis                 46                   205
+Inputs                 44                   38
+scan_out               40                   93
+s_axis_tready          31                   214
+m_axis                 39                   248
 =====================  ===================  ===================
+
+rst_n is not in the table, because its bound is a path exception in the
+flat block and a setup arc in the model, and the two do not compare.
 
 The models leave out the 5% derates that sign-off applied, and each
 output has one clock-to-output table, that of its latest path, which
 the controller's hold analysis also reads. Only SS was compared, and the
-same causes apply at TT and FF. Hold at the controller's
-registers that capture m_axis and s_axis_tready must therefore be taken
-from the minimum clock-to-output of the flat block (648 ps at SS for
-m_axis_tvalid from an ideal edge at the clk pin, against 855 ps in the
-model), or from flat timing with the delivered netlist and SPEF.
+same causes apply at TT and FF. Hold at the controller's registers that
+capture m_axis and s_axis_tready must therefore be taken from the
+minimum clock-to-output of the flat block (698 ps at SS for
+m_axis_tvalid from an ideal edge at the clk pin, against 857 ps in the
+model, both from the same comparison), or from flat timing with the
+delivered netlist and SPEF.
 
 6. Power
 ========
