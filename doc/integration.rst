@@ -350,8 +350,8 @@ Figure                             Value            Run
 Workload at TT, total              88.3 mW          sign-off of 6_final.2d5c5a8 (estimate)
 Of it in the SRAMs                 56.3 mW          sign-off of 6_final.2d5c5a8 (estimate)
 Leakage at TT                      1.24 mW          sign-off of 6_final.2d5c5a8
-Standard cells, full decode        43.5 mW          own idle-power check on 6_final.2d5c5a8
-Standard cells, idle slot          1.87 mW (4.3%)   own idle-power check on 6_final.2d5c5a8
+Standard cells, full decode        42.8 mW          own idle-power check on 6_final.6d1d013
+Standard cells, idle slot          2.07 mW (4.8%)   own idle-power check on 6_final.6d1d013
 =================================  ===============  ==========================================
 
 The workload is the testbench's ``+test=workload`` run at 0.888 ns. The
@@ -439,20 +439,23 @@ func constraints assume.
 =======
 
 The macro has eight scan chains of SDFHx1 flops, chain k from
-scan_in[k] to scan_out[k]. Chains 0, 2, 4 and 6 hold 1,414 flops and
-chains 1, 3, 5 and 7 hold 1,415, 11,316 in all, as stitched at
-placement (run record Scan Chains Stitched at Placement). The own scan
-check on the final database found the eight chains of 1,414 or 1,415
-flops intact. The two reset_sync flops are not on a chain.
+scan_in[k] to scan_out[k]. Every chain holds 1,416 flops, 11,328 in
+all, as stitched at placement ``3_place.3e9ca048e6f2266d`` by the method
+of the run record Scan Chains Stitched at Placement. The own scan check
+on 6_final.6d1d013 shifted a pattern through the eight chains and found
+each of them intact, with 1,416 flops and no inversion. The two
+reset_sync flops are not on a chain.
 
 Shift runs with test_mode and scan_en at 1 and capture with test_mode
 at 1 and scan_en at 0, both at 200 MHz (5.0 ns), with the budgets of
-section 5.1. Sign-off found +2.427 ns of setup at SS in both modes and
--6 ps of hold at FF, the same hold paths as in func. A full load or
-unload takes 1,415 cycles, 7.08 us at 200 MHz. Every SDFHx1 has only an
+section 5.1. The sign-off of an earlier database, not of
+6_final.6d1d013, found +2.427 ns of setup at SS in both modes and -6 ps
+of hold at FF, the same hold paths as in func. A full load or
+unload takes 1,416 cycles, 7.08 us at 200 MHz. Every SDFHx1 has only an
 inverted output, so a chain inverts when its flops and inverters add up
-to an odd number; the pattern generator must take each chain's parity
-from the scan check.
+to an odd number. The pattern generator must take each chain's parity
+from the own scan check of the delivered netlist, which found none of
+the eight inverting on 6_final.6d1d013.
 
 10. Latency for the Read Scheduler
 ==================================
