@@ -133,9 +133,8 @@ FF       266.2       339.9       284.1       252.8             356.9
 Times are in ps, from ``make views`` (``7_views.5cc1cae66a9c2dba``).
 Sign-off drove the clk pin from a BUFx4 (the input driver of func.sdc),
 whose delay and slew raise the arrivals. The sign-off of
-6_final.2d5c5a8, on the earlier database, gave a clock latency of
-516 ps at SS, and the sign-off of the present database has not yet
-reported one.
+6_final.6d1d013 found a mean clock arrival of 532 ps at SS (378 ps at
+TT and 289 ps at FF).
 
 The controller's tree must deliver the clk edge to each instance ahead
 of the controller's own registers by about the mean insertion delay, so
@@ -327,17 +326,17 @@ VDD is 0.7 V at TT. The block's own static IR drop, with every M9 strap
 held at the ideal supply, and the share of the 3% rail budget that it
 leaves to the controller's grid are listed in the following table.
 
-=====  ============================  ==============================  =========================
+=====  ============================  ==============================  ============================
 Rail   Own static drop               Left to the controller's grid   Run
-=====  ============================  ==============================  =========================
-VDD    0.72% (5.1 mV)                2.28% of the supply             sign-off of 6_final.2d5c5a8
-VSS    0.72% or less                 2.28% or more                   sign-off of 6_final.2d5c5a8
-=====  ============================  ==============================  =========================
+=====  ============================  ==============================  ============================
+VDD    0.57% (4.0 mV)                2.43% of the supply             sign-off of 6_final.6d1d013
+VSS    0.75% (5.3 mV)                2.25% of the supply             sign-off of 6_final.6d1d013
+=====  ============================  ==============================  ============================
 
-Sign-off reports the worse rail, 0.72% (5.1 mV), so both rails stay
-within it. The figure is an estimate, because the SRAMs' currents come
-from their typical view and the 3 mW that the specification adds to
-each.
+The worse rail is VSS, with its largest drop at the SRAM clock buffer
+sram_clkbuf_1 near the north edge. Both figures are estimates, because
+the SRAMs' currents come from their typical view and the 3 mW that the
+specification adds to each.
 
 6.2 Power
 ---------
@@ -347,18 +346,19 @@ The power of one instance is listed in the following table.
 =================================  ===============  ==========================================
 Figure                             Value            Run
 =================================  ===============  ==========================================
-Workload at TT, total              88.3 mW          sign-off of 6_final.2d5c5a8 (estimate)
-Of it in the SRAMs                 56.3 mW          sign-off of 6_final.2d5c5a8 (estimate)
-Leakage at TT                      1.24 mW          sign-off of 6_final.2d5c5a8
+Workload at TT, total              87.9 mW          sign-off of 6_final.6d1d013 (estimate)
+Of it in the SRAMs                 56.3 mW          sign-off of 6_final.6d1d013 (estimate)
+Leakage at TT                      1.23 mW          sign-off of 6_final.6d1d013 (estimate)
 Standard cells, full decode        42.8 mW          own idle-power check on 6_final.6d1d013
 Standard cells, idle slot          2.07 mW (4.8%)   own idle-power check on 6_final.6d1d013
 =================================  ===============  ==========================================
 
 The workload is the testbench's ``+test=workload`` run at 0.888 ns. The
-SRAM power comes from the SRAMs' typical Liberty only, so the total is
-an estimate. The idle figure is the standard-cell power while a
-converged codeword idles out its slot, and leaves the SRAMs out.
-Eight instances at the workload draw an estimated 706.5 mW.
+SRAM power comes from the SRAMs' typical Liberty only, so the total and
+the leakage, most of which is in the SRAMs, are estimates. The idle
+figure is the standard-cell power while a converged codeword idles out
+its slot, and leaves the SRAMs out.
+Eight instances at the workload draw an estimated 703.1 mW.
 
 7. Blockages and Keep-outs
 ==========================
@@ -448,9 +448,12 @@ reset_sync flops are not on a chain.
 
 Shift runs with test_mode and scan_en at 1 and capture with test_mode
 at 1 and scan_en at 0, both at 200 MHz (5.0 ns), with the budgets of
-section 5.1. The sign-off of an earlier database, not of
-6_final.6d1d013, found +2.427 ns of setup at SS in both modes and -6 ps
-of hold at FF, the same hold paths as in func. A full load or
+section 5.1. In both modes the sign-off of 6_final.6d1d013 found a
+setup slack at SS of +2.490 ns into the registers (from s_axis_tuser)
+and of +0.525 ns at the outputs (rst_n to s_axis_tready). The worst
+hold slack is +1.1 ps at SS, on the same path as in func (scan_in[5]
+into converter.staging[37]_reg). At FF it is +2.3 ps, on a path into
+an SRAM enable, so that figure is an estimate. A full load or
 unload takes 1,416 cycles, 7.08 us at 200 MHz. Every SDFHx1 has only an
 inverted output, so a chain inverts when its flops and inverters add up
 to an odd number. The pattern generator must take each chain's parity
