@@ -290,16 +290,16 @@ and its SPEF, under the same port budgets, once with the input drivers
 of func.sdc and once without them, as described in the run record
 Hand-off Views against the Flat Block. The models are optimistic at
 every port. The margins listed in the following table are the larger
-difference of the two variants, rounded up to the next ps, and the
-controller must add them to the models' slack until the views are
-corrected.
+difference of the two variants, rounded up to the next whole ps above
+the reported value, and the controller must add them to the models'
+slack until the views are corrected.
 
 =====================  ===================  ===================
 Ports                  Setup margin (ps)    Hold margin (ps)
 =====================  ===================  ===================
 Inputs                 44                   38
-scan_out               40                   93
-s_axis_tready          31                   214
+scan_out               40                   94
+s_axis_tready          32                   214
 m_axis                 39                   248
 =====================  ===================  ===================
 
