@@ -14,10 +14,10 @@ are on the south edge.
 
 Every figure in this document names the run that made it. Layout and
 model figures come from ``make views`` (stamp
-``7_views.910e6e818d55940a``) on the final database
-``6_final.2d5c5a8da4f93e2a``, and sign-off figures from the complete
-sign-off run on the same database, recorded in the run record Full Run
-with the Changed RTL. The SRAMs have typical views only, which every
+``7_views.5cc1cae66a9c2dba``) on the final database
+``6_final.6d1d0137946e9774``, which the flow built at commit e0f27bd.
+Sign-off and own-check figures name their database where they are
+given. The SRAMs have typical views only, which every
 corner reads, so every timing, power and IR figure that involves an
 SRAM is an estimate. The layout and model figures are refreshed from
 the next final database by::
@@ -67,14 +67,15 @@ checked.
 2.1 Size and orientation
 ------------------------
 
-The outline and the core are listed in the following table.
+The outline and the core, from ``make views``
+(``7_views.5cc1cae66a9c2dba``), are listed in the following table.
 
 ==========================  ==================================
 Quantity                    Value
 ==========================  ==================================
-Outline (die)               284.796 x 144.720 um
-Area                        41,215.7 um2
-Core                        280.476 x 140.400 um at 2.160, 2.160
+Outline (die)               284.526 x 144.720 um
+Area                        41,176.6 um2
+Core                        280.206 x 140.400 um at 2.160, 2.160
 Signal routing layers       M2 to M7
 Supply pins                 M9
 ==========================  ==================================
@@ -124,15 +125,16 @@ min_clock_tree_path and max_clock_tree_path of the clk pin.
 =======  ==========  ==========  ==========  ================  ================
 Corner   Earliest    Latest      Mean        Earliest derated  Latest derated
 =======  ==========  ==========  ==========  ================  ================
-SS       441.4       502.7       473.4       419.3             527.9
-TT       317.4       389.5       345.0       301.5             409.0
-FF       240.0       322.3       269.1       228.0             338.5
+SS       492.0       573.5       521.9       467.4             602.2
+TT       349.6       416.9       371.2       332.1             437.8
+FF       266.2       339.9       284.1       252.8             356.9
 =======  ==========  ==========  ==========  ================  ================
 
-Times are in ps, from ``make views`` (``7_views.910e6e818d55940a``).
+Times are in ps, from ``make views`` (``7_views.5cc1cae66a9c2dba``).
 Sign-off drove the clk pin from a BUFx4 (the input driver of func.sdc),
-whose delay and slew raise the arrivals, and gave a clock latency of
-516 ps at SS.
+whose delay and slew raise the arrivals. The sign-off of
+6_final.6d1d013 found a mean clock arrival of 532 ps at SS (378 ps at
+TT and 289 ps at FF).
 
 The controller's tree must deliver the clk edge to each instance ahead
 of the controller's own registers by about the mean insertion delay, so
@@ -143,9 +145,10 @@ counted from the register nearest that mean.
 -------------
 
 The clk pin is a single M5 pin on the south edge. It has a capacitance
-of 15.9 fF in the SS model. The macro's tree was balanced for a
-BUFx4-class driver at the pin, and a weaker driver adds its slew to
-every sink's arrival.
+of 1.84 fF in the SS model of ``7_views.5cc1cae66a9c2dba`` (1.93 fF at
+TT and 2.06 fF at FF), and drives a single BUFx6f. The macro's tree
+was balanced for a BUFx4-class driver at the pin, and a weaker driver
+adds its slew to every sink's arrival.
 
 4. Pins
 =======
@@ -154,8 +157,9 @@ every sink's arrival.
 ---------------
 
 The signal pins are listed by edge in the following table. Positions
-are the pin centres along the edge, from the instance's origin, in R0.
-Each pin is 0.024 um wide and reaches 0.084 um into the outline.
+are the pin centres along the edge, from the instance's origin, in R0,
+as written by ``make views`` (``7_views.5cc1cae66a9c2dba``). Each pin is
+0.024 um wide and reaches 0.084 um into the outline.
 
 ===============  ===  =====  =====  =====  ============================
 Port             Dir  Pins   Edge   Layer  Position (um)
@@ -170,19 +174,19 @@ m_axis_tuser     out  1      east   M4     y 72.828
 m_axis_tlast     out  1      east   M4     y 69.180
 m_axis_tvalid    out  1      east   M4     y 73.980
 m_axis_tready    in   1      east   M4     y 72.732
-clk              in   1      south  M5     x 127.452
-scan_in          in   8      south  M5     x 127.548 to 128.220
-rst_n            in   1      south  M5     x 142.908
-scan_out         out  8      south  M5     x 142.044 to 142.812
-test_mode        in   1      south  M5     x 141.948
-scan_en          in   1      south  M5     x 142.428
+clk              in   1      south  M5     x 127.356
+scan_in          in   8      south  M5     x 127.452 to 128.124
+rst_n            in   1      south  M5     x 141.756
+scan_out         out  8      south  M5     x 141.852 to 142.716
+test_mode        in   1      south  M5     x 142.044
+scan_en          in   1      south  M5     x 142.524
 ===============  ===  =====  =====  =====  ============================
 
 The edges hold 76 pins (west), 68 (east) and 20 (south). The bus bits
 interleave along the edge, and the order of every bit is in the LEF.
 
 In the GDS, the drawn metal of each signal pin stops short of the edge,
-by 0.060 um on the west edge, 0.048 um on the east edge and 0.016 um on
+by 0.060 um on the west edge, 0.066 um on the east edge and 0.016 um on
 the south edge, and only the pin purpose (datatype 251 of M4 and M5)
 reaches the edge itself. A wire of the controller must therefore reach
 the inner end of the pin, 0.084 um into the outline, to overlap the
@@ -192,7 +196,8 @@ drawn metal in the merged layout.
 ---------------
 
 VDD and VSS are 26 straps each on M9, 1.6 um wide, from y 2.151 to
-142.569 um, as listed in the following table.
+142.569 um, as listed in the following table (abstract of
+``7_views.5cc1cae66a9c2dba``).
 
 ======  =====  ==============================  ========
 Net     Layer  Left edges (um)                 Pitch
@@ -246,13 +251,13 @@ input must stay, and the clock-to-output range is taken at 10 fF.
 ===============  ===========  ===========  ===========  ===========  ===========  ===========
 Ports            Setup SS     Hold SS      Setup TT     Hold TT      Setup FF     Hold FF
 ===============  ===========  ===========  ===========  ===========  ===========  ===========
-s_axis_tdata     -116.4       358.2        -99.8        263.1        -83.7        204.1
-s_axis_tuser     -58.8        342.4        -22.7        246.9        3.2          188.1
-s_axis_tlast     -84.6        354.1        -41.9        255.7        -12.6        197.9
-s_axis_tvalid    -57.8        331.5        -23.2        239.5        1.8          182.7
-m_axis_tready    -256.9       390.9        -193.3       280.9        -153.0       213.0
-scan_in          -178.4       401.4        -169.7       284.5        -145.6       214.6
-rst_n            -465.0                    -324.3                    -244.2
+s_axis_tdata     -224.9       430.9        -167.5       305.8        -128.4       230.3
+s_axis_tuser     -127.8       400.5        -90.8        281.5        -60.8        212.3
+s_axis_tlast     -207.4       417.4        -153.4       295.2        -117.8       222.1
+s_axis_tvalid    -145.2       407.7        -95.8        287.8        -63.0        216.8
+m_axis_tready    -317.1       436.4        -225.7       307.0        -170.4       232.1
+scan_in          -291.6       450.6        -213.1       317.2        -154.1       238.7
+rst_n            -520.9                    -365.8                    -274.0
 ===============  ===========  ===========  ===========  ===========  ===========  ===========
 
 The clock-to-output times are listed in the following table.
@@ -260,48 +265,56 @@ The clock-to-output times are listed in the following table.
 ===============  ==================  ==================  ==================
 Ports            SS                  TT                  FF
 ===============  ==================  ==================  ==================
-m_axis_tdata     824.5 to 879.7      578.7 to 623.2      438.0 to 477.0
-m_axis_tuser     848.0 to 853.7      590.2 to 592.7      442.4 to 443.0
-m_axis_tlast     852.1 to 859.0      593.3 to 596.2      445.0 to 445.8
-m_axis_tvalid    854.6 to 857.4      596.8 to 599.2      447.7 to 451.0
-s_axis_tready    758.2 to 777.3      534.4 to 540.1      404.8 to 406.2
-scan_out         722.8 to 877.3      509.8 to 646.8      385.5 to 511.6
+m_axis_tdata     884.2 to 929.8      611.2 to 647.6      453.4 to 488.7
+m_axis_tuser     892.9 to 899.3      618.5 to 620.1      461.0 to 461.6
+m_axis_tlast     896.3 to 903.9      621.1 to 623.1      463.2 to 463.7
+m_axis_tvalid    856.4 to 883.9      601.1 to 613.9      452.9 to 460.2
+s_axis_tready    886.9 to 891.9      618.5 to 626.6      465.1 to 474.2
+scan_out         780.6 to 902.7      543.7 to 644.1      407.7 to 497.2
 ===============  ==================  ==================  ==================
 
 Times are in ps, from the models of ``make views``
-(``7_views.910e6e818d55940a``), written under the sign-off SDC without
+(``7_views.5cc1cae66a9c2dba``), written under the sign-off SDC without
 an input driver. The tool leaves the SDC's derates out of them (section
-5.3). The long
-hold times and clock-to-output times are the insertion delay of section
-3.1 seen from the pin: a controller whose tree reaches the instance's
+5.3). The long hold times and clock-to-output times are the insertion
+delay of section 3.1 seen from the pin: a controller whose tree reaches the instance's
 clk pin about one mean insertion delay before its own registers sees
 the budgets of section 5.1.
 
 5.3 Model accuracy
 ------------------
 
-The models were compared at SS with the flat block, under the same port
-budgets (run record Hand-off Views against the Flat Block). They are
-optimistic by the margins listed in the following table, which the
-controller must add to the models' slack until the views are corrected.
+The func models of ``7_views.5cc1cae66a9c2dba`` were compared at SS by
+``make views-check`` with the flat block ``6_final.6d1d0137946e9774``
+and its SPEF, under the same port budgets, once with the input drivers
+of func.sdc and once without them, as described in the run record
+Hand-off Views against the Flat Block. The models are optimistic at
+every port. The margins listed in the following table are the larger
+difference of the two variants, rounded up to the next whole ps above
+the reported value, and the controller must add them to the models'
+slack until the views are corrected.
 
 =====================  ===================  ===================
 Ports                  Setup margin (ps)    Hold margin (ps)
 =====================  ===================  ===================
-Inputs                 38                   52
-scan_out               45                   87
-s_axis_tready          41                   139
-m_axis                 46                   205
+Inputs                 44                   38
+scan_out               40                   94
+s_axis_tready          32                   214
+m_axis                 39                   248
 =====================  ===================  ===================
+
+rst_n is not in the table, because its bound is a path exception in the
+flat block and a setup arc in the model, and the two do not compare.
 
 The models leave out the 5% derates that sign-off applied, and each
 output has one clock-to-output table, that of its latest path, which
 the controller's hold analysis also reads. Only SS was compared, and the
-same causes apply at TT and FF. Hold at the controller's
-registers that capture m_axis and s_axis_tready must therefore be taken
-from the minimum clock-to-output of the flat block (648 ps at SS for
-m_axis_tvalid from an ideal edge at the clk pin, against 855 ps in the
-model), or from flat timing with the delivered netlist and SPEF.
+same causes apply at TT and FF. Hold at the controller's registers that
+capture m_axis and s_axis_tready must therefore be taken from the
+minimum clock-to-output of the flat block (698 ps at SS for
+m_axis_tvalid from an ideal edge at the clk pin, against 857 ps in the
+model, both from the same comparison), or from flat timing with the
+delivered netlist and SPEF.
 
 6. Power
 ========
@@ -313,17 +326,17 @@ VDD is 0.7 V at TT. The block's own static IR drop, with every M9 strap
 held at the ideal supply, and the share of the 3% rail budget that it
 leaves to the controller's grid are listed in the following table.
 
-=====  ============================  ==============================  =========================
+=====  ============================  ==============================  ============================
 Rail   Own static drop               Left to the controller's grid   Run
-=====  ============================  ==============================  =========================
-VDD    0.72% (5.1 mV)                2.28% of the supply             sign-off of 6_final.2d5c5a8
-VSS    0.72% or less                 2.28% or more                   sign-off of 6_final.2d5c5a8
-=====  ============================  ==============================  =========================
+=====  ============================  ==============================  ============================
+VDD    0.57% (4.0 mV)                2.43% of the supply             sign-off of 6_final.6d1d013
+VSS    0.75% (5.3 mV)                2.25% of the supply             sign-off of 6_final.6d1d013
+=====  ============================  ==============================  ============================
 
-Sign-off reports the worse rail, 0.72% (5.1 mV), so both rails stay
-within it. The figure is an estimate, because the SRAMs' currents come
-from their typical view and the 3 mW that the specification adds to
-each.
+The worse rail is VSS, with its largest drop at the SRAM clock buffer
+sram_clkbuf_1 near the north edge. Both figures are estimates, because
+the SRAMs' currents come from their typical view and the 3 mW that the
+specification adds to each.
 
 6.2 Power
 ---------
@@ -333,26 +346,27 @@ The power of one instance is listed in the following table.
 =================================  ===============  ==========================================
 Figure                             Value            Run
 =================================  ===============  ==========================================
-Workload at TT, total              88.3 mW          sign-off of 6_final.2d5c5a8 (estimate)
-Of it in the SRAMs                 56.3 mW          sign-off of 6_final.2d5c5a8 (estimate)
-Leakage at TT                      1.24 mW          sign-off of 6_final.2d5c5a8
-Standard cells, full decode        43.5 mW          own idle-power check on 6_final.2d5c5a8
-Standard cells, idle slot          1.87 mW (4.3%)   own idle-power check on 6_final.2d5c5a8
+Workload at TT, total              87.9 mW          sign-off of 6_final.6d1d013 (estimate)
+Of it in the SRAMs                 56.3 mW          sign-off of 6_final.6d1d013 (estimate)
+Leakage at TT                      1.23 mW          sign-off of 6_final.6d1d013 (estimate)
+Standard cells, full decode        42.8 mW          own idle-power check on 6_final.6d1d013
+Standard cells, idle slot          2.07 mW (4.8%)   own idle-power check on 6_final.6d1d013
 =================================  ===============  ==========================================
 
 The workload is the testbench's ``+test=workload`` run at 0.888 ns. The
-SRAM power comes from the SRAMs' typical Liberty only, so the total is
-an estimate. The idle figure is the standard-cell power while a
-converged codeword idles out its slot, and leaves the SRAMs out.
-Eight instances at the workload draw an estimated 706.5 mW.
+SRAM power comes from the SRAMs' typical Liberty only, so the total and
+the leakage, most of which is in the SRAMs, are estimates. The idle
+figure is the standard-cell power while a converged codeword idles out
+its slot, and leaves the SRAMs out.
+Eight instances at the workload draw an estimated 703.1 mW.
 
 7. Blockages and Keep-outs
 ==========================
 
-The abstract obstructs M1 to M9, and the threshold-implant layers, over
-the whole outline from y 0 to 143.924 um, except for the openings
-listed in the following table. The top 0.796 um of the outline holds no
-metal of the macro.
+The abstract of ``7_views.5cc1cae66a9c2dba`` obstructs M1 to M9, and
+the threshold-implant layers, over the whole outline from y 0 to
+143.924 um, except for the openings listed in the following table. The
+top 0.796 um of the outline holds no metal of the macro.
 
 =====  ======================================  ==================================
 Layer  Opening                                 Purpose
@@ -369,20 +383,21 @@ M9     Each supply strap                       Supply pins
 The controller may not route over the macro on any layer, M8 and M9
 included, since the grid uses them. The distance from each edge of the
 outline to the nearest metal of the macro, pins' drawn metal included,
-is listed in the following table (um, from the GDS).
+is listed in the following table (um, from the GDS of
+``7_views.5cc1cae66a9c2dba``).
 
 =====  ======  ======  ======  ======
 Layer  West    East    South   North
 =====  ======  ======  ======  ======
 M1     2.160   2.160   2.151   2.151
-M2     0.571   0.103   1.962   0.801
-M3     0.108   0.108   0.091   0.796
-M4     0.060   0.066   0.096   0.984
-M5     2.880   2.934   0.016   0.869
-M6     3.483   2.923   3.264   0.816
-M7     3.494   6.522   7.260   0.805
-M8     3.450   6.478   7.260   6.260
-M9     6.760   14.566  2.151   2.151
+M2     0.571   0.103   1.881   0.801
+M3     0.576   0.108   0.091   0.796
+M4     0.060   0.066   0.096   0.936
+M5     2.631   2.160   0.016   0.925
+M6     2.652   2.923   3.008   0.944
+M7     2.663   4.053   4.638   0.933
+M8     2.631   2.160   4.060   6.860
+M9     4.060   6.266   2.151   2.151
 =====  ======  ======  ======  ======
 
 A neighbour may abut any edge. The macro comes closer to the outline
@@ -424,20 +439,26 @@ func constraints assume.
 =======
 
 The macro has eight scan chains of SDFHx1 flops, chain k from
-scan_in[k] to scan_out[k]. Chains 0, 2, 4 and 6 hold 1,414 flops and
-chains 1, 3, 5 and 7 hold 1,415, 11,316 in all, as stitched at
-placement (run record Scan Chains Stitched at Placement). The own scan
-check on the final database found the eight chains of 1,414 or 1,415
-flops intact. The two reset_sync flops are not on a chain.
+scan_in[k] to scan_out[k]. Every chain holds 1,416 flops, 11,328 in
+all, as stitched at placement ``3_place.3e9ca048e6f2266d`` by the method
+of the run record Scan Chains Stitched at Placement. The own scan check
+on 6_final.6d1d013 shifted a pattern through the eight chains and found
+each of them intact, with 1,416 flops and no inversion. The two
+reset_sync flops are not on a chain.
 
 Shift runs with test_mode and scan_en at 1 and capture with test_mode
 at 1 and scan_en at 0, both at 200 MHz (5.0 ns), with the budgets of
-section 5.1. Sign-off found +2.427 ns of setup at SS in both modes and
--6 ps of hold at FF, the same hold paths as in func. A full load or
-unload takes 1,415 cycles, 7.08 us at 200 MHz. Every SDFHx1 has only an
+section 5.1. In both modes the sign-off of 6_final.6d1d013 found a
+setup slack at SS of +2.490 ns into the registers (from s_axis_tuser)
+and of +0.525 ns at the outputs (rst_n to s_axis_tready). The worst
+hold slack is +1.1 ps at SS, on the same path as in func (scan_in[5]
+into converter.staging[37]_reg). At FF it is +2.3 ps, on a path into
+an SRAM enable, so that figure is an estimate. A full load or
+unload takes 1,416 cycles, 7.08 us at 200 MHz. Every SDFHx1 has only an
 inverted output, so a chain inverts when its flops and inverters add up
-to an odd number; the pattern generator must take each chain's parity
-from the scan check.
+to an odd number. The pattern generator must take each chain's parity
+from the own scan check of the delivered netlist, which found none of
+the eight inverting on 6_final.6d1d013.
 
 10. Latency for the Read Scheduler
 ==================================
