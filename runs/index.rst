@@ -49,6 +49,7 @@ sign-off of 6_final.2d5c5a8     GDS          -8.9       n/a         +5.0 FF    0
 5_route.62ea2ef5f20aef1c        route        +7.8 GR    0 GR        +14.6 GR   0        0 router   n/a       n/a
 5_eco.4314759e8bde6107          ECO          +5.1 X     0 X         -5.5 X     0        0 router   92,198    11,801
 5_eco.880581d5daa15919          ECO          +5.1 X     0 X         +2.3 X     0        0 router   92,198    11,801
+sign-off of 6_final.6d1d013     GDS          stopped    n/a         stopped    n/a      n/a        92,198    11,801
 sign-off of 6_final.6d1d013     GDS          +5.1       n/a         +1.1 SS    0        0          92,198    11,801
 5_eco trims (trial)             ECO          +2.8 X     0 X         +5.0 X     0        n/a        94,169    n/a
 ==============================  ===========  =========  ==========  =========  =======  =========  ========  ========
@@ -93,7 +94,9 @@ trims were first tried by hand, the ECO on the routed database
 ``5_route.0410fc7e027a988f`` (``clock_branches.rst``). The rows from
 ``4_cts.85fa45eaaf64c58b`` on are the full run at the fixed outline
 (``full_ac7f3e5.rst``); its first ECO stage left hold misses, and the
-second, with the hold pass, is the one that sign-off read.
+second, with the hold pass, is the one that sign-off read. The first
+sign-off run of it was stopped once it had failed only on stale pending
+rows, and the second is the complete run.
 
 2. Records
 ==========
