@@ -8,6 +8,7 @@ VIEWS_CORNERS := SS TT FF
 VIEWS_RUN     := openroad -no_init -no_splash -threads 4 -exit
 VIEWS_PYTHON  ?= $(or $(PYTHON_EXE),python3)
 VIEWS_INPUTS  := flow/setup.tcl flow/corners.tcl flow/views.tcl flow/views_timing.tcl flow/views_edges.py flow/views_ports.py \
+                 flow/views_derate.py flow/views_clock_out.py \
                  constraints/func.sdc constraints/shift.sdc constraints/capture.sdc
 VIEWS_HASH    := $(shell (echo $(FINAL_HASH); cat $(VIEWS_INPUTS)) | sha256sum | cut -c1-16)
 VIEWS_STAMP   := $(FLOW_BUILD)/7_views.$(VIEWS_HASH).stamp
@@ -20,7 +21,10 @@ views: $(VIEWS_STAMP)
 # The kit's extraction rules have one process corner, so every corner's
 # SPEF is the one extraction that sign-off also reads at SS, TT and FF.
 # Each Liberty model is written in a session with one corner loaded, since
-# with several the fast model takes the slow clock-to-output.
+# with several the fast model takes the slow clock-to-output. The timing
+# step gives the clock insertion and the slack under the mode's SDC, and
+# the model step writes the late and early models from derated libraries.
+# The three corners run side by side, four threads each.
 $(VIEWS_STAMP): $(FINAL_STAMP) $(if $(wildcard $(VIEWS_DIR)/summary.txt),,flow-force)
 	rm -rf $(VIEWS_DIR)
 	mkdir -p $(VIEWS_DIR)/spef $(VIEWS_DIR)/sdc $(FLOW_LOGS)
@@ -32,18 +36,29 @@ $(VIEWS_STAMP): $(FINAL_STAMP) $(if $(wildcard $(VIEWS_DIR)/summary.txt),,flow-f
 	$(VIEWS_RUN) flow/views.tcl > $(FLOW_LOGS)/7_views.log 2>&1 || { tail -20 $(FLOW_LOGS)/7_views.log; false; }
 	$(VIEWS_PYTHON) flow/views_edges.py $(VIEWS_DIR)/alcester_ldpc.gds $(VIEWS_DIR)/summary_edges.txt \
 	    > $(FLOW_LOGS)/7_views_edges.log 2>&1 || { tail -20 $(FLOW_LOGS)/7_views_edges.log; false; }
-	for mode in $(VIEWS_MODES); do \
-	    for corner in $(VIEWS_CORNERS); do \
-	        log=$(FLOW_LOGS)/7_views_$${mode}_$${corner}.log; \
-	        MODE=$$mode CORNER=$$corner $(VIEWS_RUN) flow/views_timing.tcl > $$log 2>&1 || { tail -20 $$log; exit 1; }; \
-	        test -s $(VIEWS_DIR)/alcester_ldpc_$${mode}_$${corner}.lib || { echo "no model in $$log"; exit 1; }; \
-	    done; \
-	done
+	pids=""; \
+	for corner in $(VIEWS_CORNERS); do \
+	    for mode in $(VIEWS_MODES); do \
+	        for step in timing model; do \
+	            log=$(FLOW_LOGS)/7_views_$${mode}_$${corner}_$${step}.log; \
+	            STEP=$$step MODE=$$mode CORNER=$$corner VIEWS_PYTHON=$(VIEWS_PYTHON) $(VIEWS_RUN) flow/views_timing.tcl \
+	                > $$log 2>&1 || { tail -20 $$log; exit 1; }; \
+	        done; \
+	        for model in alcester_ldpc_$${mode}_$${corner} alcester_ldpc_$${mode}_$${corner}_early; do \
+	            test -s $(VIEWS_DIR)/$$model.lib || { echo "no model $$model.lib"; exit 1; }; \
+	        done; \
+	    done & \
+	    pids="$$pids $$!"; \
+	done; \
+	status=0; for pid in $$pids; do wait $$pid || status=1; done; test $$status -eq 0
+	rm -rf $(VIEWS_DIR)/lib/early_* $(VIEWS_DIR)/lib/late_*
 	$(VIEWS_PYTHON) flow/views_ports.py $(VIEWS_DIR)/summary_ports.txt $(VIEWS_DIR)/alcester_ldpc_*.lib > /dev/null
 	{ echo "Hand-off views of $(FLOW_DESIGN), 6_final.$(FINAL_HASH), views $(VIEWS_HASH)"; echo; \
 	  cat $(VIEWS_DIR)/summary_layout.txt; echo; \
 	  echo "Metal clearance to each die edge"; cat $(VIEWS_DIR)/summary_edges.txt; echo; \
 	  for corner in $(VIEWS_CORNERS); do cat $(VIEWS_DIR)/summary_func_$$corner.txt; done; echo; \
+	  echo "Worst slack with the derates in the libraries, as the models were written"; \
+	  for corner in $(VIEWS_CORNERS); do cat $(VIEWS_DIR)/summary_model_func_$$corner.txt; done; echo; \
 	  echo "Port timing of the Liberty models"; cat $(VIEWS_DIR)/summary_ports.txt; } > $(VIEWS_DIR)/summary.txt
 	rm -f $(FLOW_BUILD)/7_views.*.stamp
 	touch $@

@@ -104,7 +104,8 @@ read_lef $platform/lef/asap7_tech_1x_201209.lef
 read_lef $platform/lef/asap7sc7p5t_28_R_1x_220121a.lef
 read_lef $views/alcester_ldpc.lef
 read_corner $corner
-read_liberty $views/alcester_ldpc_func_$corner.lib
+read_liberty -max $views/alcester_ldpc_func_$corner.lib
+read_liberty -min $views/alcester_ldpc_func_${corner}_early.lib
 read_verilog $work/views_top.v
 link_design views_top
 

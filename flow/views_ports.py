@@ -25,8 +25,11 @@ def numbers(text):
 # ============================================================== models
 rows = []
 for model in models:
-    name = re.search(r"alcester_ldpc_(\w+)_(SS|TT|FF)\.lib$", model)
-    mode, corner = name.groups()
+    name = re.search(r"alcester_ldpc_([a-z]+)_(SS|TT|FF)(_early)?\.lib$", model)
+    if name is None:
+        sys.exit(f"{model}: not a model name")
+    mode, corner, early = name.groups()
+    model_kind = "early" if early else "late"
     text = open(model).read()
     groups = {}
     for pin, body in re.findall(r'pin\("([^"]+)"\) \{(.*?)\n    \}', text, re.S):
@@ -47,13 +50,15 @@ for model in models:
             elif kind in ("min_clock_tree_path", "max_clock_tree_path"):
                 entry[kind] = numbers(re.search(r'cell_rise\(scalar\) \{\s*values\("([^"]*)"\)', arc).group(1))[0]
     for group, entry in sorted(groups.items()):
-        rows.append((mode, corner, group, entry))
+        rows.append((mode, corner, model_kind, group, entry))
 
 # ============================================================== summary
 with open(summary_file, "w") as summary:
-    summary.write(f"{'mode':<8} {'corner':<6} {'port':<16} {'pins':>4} {'setup ps':>9} {'hold ps':>9} "
+    summary.write(f"{'mode':<8} {'corner':<6} {'model':<6} {'port':<16} {'pins':>4} {'setup ps':>9} {'hold ps':>9} "
                   f"{'clk-to-out ps at 10 fF':>23}\n")
-    for mode, corner, group, entry in rows:
+    for mode, corner, kind, group, entry in sorted(rows, key=lambda row: row[:4]):
+        if kind == "early" and "rising_edge" not in entry:
+            continue
         setup = f"{entry['setup_rising']:9.1f}" if "setup_rising" in entry else f"{'':>9}"
         hold = f"{entry['hold_rising']:9.1f}" if "hold_rising" in entry else f"{'':>9}"
         if "rising_edge" in entry:
@@ -64,5 +69,5 @@ with open(summary_file, "w") as summary:
             output = ""
         else:
             continue
-        summary.write(f"{mode:<8} {corner:<6} {group:<16} {entry['count']:4d} {setup} {hold} {output:>23}\n".rstrip() + "\n")
+        summary.write(f"{mode:<8} {corner:<6} {kind:<6} {group:<16} {entry['count']:4d} {setup} {hold} {output:>23}\n".rstrip() + "\n")
 print(open(summary_file).read())
