@@ -14,7 +14,7 @@ are on the south edge.
 
 Every figure in this document names the run that made it. Layout and
 model figures come from ``make views`` (stamp
-``7_views.5cc1cae66a9c2dba``) on the final database
+``7_views.380fb00fa352ca24``) on the final database
 ``6_final.6d1d0137946e9774``, which the flow built at commit e0f27bd.
 Sign-off and own-check figures name their database where they are
 given. The SRAMs have typical views only, which every
@@ -35,19 +35,21 @@ changed and prints the summary of section 11.
 also committed under ``views/``, and sign-off compares the committed
 copies with the ones just built.
 
-=================================  =============================================
-File                               Content
-=================================  =============================================
-alcester_ldpc.lef                  Abstract: size, pins, obstructions
-alcester_ldpc_MODE_CORNER.lib      Timing model, modes func, shift and capture,
-                                   corners SS, TT and FF
-alcester_ldpc.gds                  Layout, streamed with the kit's layer map
-alcester_ldpc.v                    Netlist without fill and tap cells
-alcester_ldpc_physical.v           Netlist with fill, tap and supply pins
-spef/alcester_ldpc_CORNER.spef     Extracted parasitics, SS, TT and FF
-sdc/MODE.sdc                       Constraints of each mode as signed off
-summary.txt                        Figures of this document
-=================================  =============================================
+====================================  =============================================
+File                                  Content
+====================================  =============================================
+alcester_ldpc.lef                     Abstract: size, pins, obstructions
+alcester_ldpc_MODE_CORNER.lib         Timing model for max paths, modes func, shift
+                                      and capture, corners SS, TT and FF
+alcester_ldpc_MODE_CORNER_early.lib   Timing model for min paths, the same modes
+                                      and corners
+alcester_ldpc.gds                     Layout, streamed with the kit's layer map
+alcester_ldpc.v                       Netlist without fill and tap cells
+alcester_ldpc_physical.v              Netlist with fill, tap and supply pins
+spef/alcester_ldpc_CORNER.spef        Extracted parasitics, SS, TT and FF
+sdc/MODE.sdc                          Constraints of each mode as signed off
+summary.txt                           Figures of this document
+====================================  =============================================
 
 The kit's extraction rules have one process corner, so the three SPEF
 files hold the same extraction, which sign-off also reads at every
@@ -68,7 +70,7 @@ checked.
 ------------------------
 
 The outline and the core, from ``make views``
-(``7_views.5cc1cae66a9c2dba``), are listed in the following table.
+(``7_views.380fb00fa352ca24``), are listed in the following table.
 
 ==========================  ==================================
 Quantity                    Value
@@ -119,8 +121,8 @@ macro's own tree. The arrivals at the 11,339 sinks, from an ideal edge
 at the clk pin, are listed in the following table. The derated figures
 carry the sign-off derates (cell and net delays 0.95 early and 1.05
 late) and bound the arrivals that sign-off used. The Liberty models
-carry the earliest and latest arrival without derates, as
-min_clock_tree_path and max_clock_tree_path of the clk pin.
+carry the derated earliest and latest arrival (within 1 ps of the
+table), as min_clock_tree_path and max_clock_tree_path of the clk pin.
 
 =======  ==========  ==========  ==========  ================  ================
 Corner   Earliest    Latest      Mean        Earliest derated  Latest derated
@@ -130,7 +132,7 @@ TT       349.6       416.9       371.2       332.1             437.8
 FF       266.2       339.9       284.1       252.8             356.9
 =======  ==========  ==========  ==========  ================  ================
 
-Times are in ps, from ``make views`` (``7_views.5cc1cae66a9c2dba``).
+Times are in ps, from ``make views`` (``7_views.380fb00fa352ca24``).
 Sign-off drove the clk pin from a BUFx4 (the input driver of func.sdc),
 whose delay and slew raise the arrivals. The sign-off of
 6_final.6d1d013 found a mean clock arrival of 532 ps at SS (378 ps at
@@ -145,7 +147,7 @@ counted from the register nearest that mean.
 -------------
 
 The clk pin is a single M5 pin on the south edge. It has a capacitance
-of 1.84 fF in the SS model of ``7_views.5cc1cae66a9c2dba`` (1.93 fF at
+of 1.84 fF in the SS model of ``7_views.380fb00fa352ca24`` (1.93 fF at
 TT and 2.06 fF at FF), and drives a single BUFx6f. The macro's tree
 was balanced for a BUFx4-class driver at the pin, and a weaker driver
 adds its slew to every sink's arrival.
@@ -158,7 +160,7 @@ adds its slew to every sink's arrival.
 
 The signal pins are listed by edge in the following table. Positions
 are the pin centres along the edge, from the instance's origin, in R0,
-as written by ``make views`` (``7_views.5cc1cae66a9c2dba``). Each pin is
+as written by ``make views`` (``7_views.380fb00fa352ca24``). Each pin is
 0.024 um wide and reaches 0.084 um into the outline.
 
 ===============  ===  =====  =====  =====  ============================
@@ -197,7 +199,7 @@ drawn metal in the merged layout.
 
 VDD and VSS are 26 straps each on M9, 1.6 um wide, from y 2.151 to
 142.569 um, as listed in the following table (abstract of
-``7_views.5cc1cae66a9c2dba``).
+``7_views.380fb00fa352ca24``).
 
 ======  =====  ==============================  ========
 Net     Layer  Left edges (um)                 Pitch
@@ -242,79 +244,93 @@ release has no removal check, since reset_sync resolves it.
 -------------------------------
 
 The Liberty models give the same timing from the clk pin, which the
-controller times against its own clock arrival at that pin. The worst
-requirement of each port group in func mode is listed in the following
-table. A setup time is the latest arrival before the clk edge at the
-pin (negative: after it), a hold time is how long after the edge the
-input must stay, and the clock-to-output range is taken at 10 fF.
+controller times against its own clock arrival at that pin. Each mode
+and corner has two models. The model ``alcester_ldpc_MODE_CORNER.lib``
+carries the latest clock-to-output time of each output and is read for
+max paths, and ``alcester_ldpc_MODE_CORNER_early.lib`` carries the
+earliest and is read for min paths (read_liberty -max and -min in
+OpenSTA). Their setup and hold arcs are equal. Both carry the sign-off
+derates. The worst requirement of each port group in func mode is
+listed in the following table. A setup time is the latest arrival
+before the clk edge at the pin (negative: after it), and a hold time is
+how long after the edge the input must stay.
 
 ===============  ===========  ===========  ===========  ===========  ===========  ===========
 Ports            Setup SS     Hold SS      Setup TT     Hold TT      Setup FF     Hold FF
 ===============  ===========  ===========  ===========  ===========  ===========  ===========
-s_axis_tdata     -224.9       430.9        -167.5       305.8        -128.4       230.3
-s_axis_tuser     -127.8       400.5        -90.8        281.5        -60.8        212.3
-s_axis_tlast     -207.4       417.4        -153.4       295.2        -117.8       222.1
-s_axis_tvalid    -145.2       407.7        -95.8        287.8        -63.0        216.8
-m_axis_tready    -317.1       436.4        -225.7       307.0        -170.4       232.1
-scan_in          -291.6       450.6        -213.1       317.2        -154.1       238.7
-rst_n            -520.9                    -365.8                    -274.0
+s_axis_tdata     -186.2       463.2        -140.0       328.4        -107.9       247.5
+s_axis_tuser     -85.0        434.1        -60.2        305.3        -36.1        230.3
+s_axis_tlast     -167.8       450.6        -125.1       318.6        -96.4        239.5
+s_axis_tvalid    -103.2       440.9        -64.2        311.2        -38.5        234.7
+m_axis_tready    -281.9       468.5        -200.8       330.3        -151.5       249.3
+scan_in          -255.7       482.2        -188.0       340.0        -134.5       256.4
+rst_n            -491.4                    -344.9                    -258.4
 ===============  ===========  ===========  ===========  ===========  ===========  ===========
 
-The clock-to-output times are listed in the following table.
+The clock-to-output times at 10 fF are listed in the following table,
+earliest from the early model and latest from the model.
 
 ===============  ==================  ==================  ==================
 Ports            SS                  TT                  FF
 ===============  ==================  ==================  ==================
-m_axis_tdata     884.2 to 929.8      611.2 to 647.6      453.4 to 488.7
-m_axis_tuser     892.9 to 899.3      618.5 to 620.1      461.0 to 461.6
-m_axis_tlast     896.3 to 903.9      621.1 to 623.1      463.2 to 463.7
-m_axis_tvalid    856.4 to 883.9      601.1 to 613.9      452.9 to 460.2
-s_axis_tready    886.9 to 891.9      618.5 to 626.6      465.1 to 474.2
-scan_out         780.6 to 902.7      543.7 to 644.1      407.7 to 497.2
+m_axis_tdata     660.7 to 959.7      462.4 to 669.3      348.5 to 505.8
+m_axis_tuser     691.2 to 925.4      482.2 to 638.9      362.3 to 476.8
+m_axis_tlast     694.1 to 930.2      484.3 to 642.1      364.1 to 479.0
+m_axis_tvalid    697.9 to 917.6      489.3 to 636.7      369.1 to 477.3
+s_axis_tready    673.9 to 918.7      471.0 to 646.6      353.7 to 490.3
+scan_out         698.7 to 935.3      488.5 to 669.6      367.0 to 517.2
 ===============  ==================  ==================  ==================
 
 Times are in ps, from the models of ``make views``
-(``7_views.5cc1cae66a9c2dba``), written under the sign-off SDC without
-an input driver. The tool leaves the SDC's derates out of them (section
-5.3). The long hold times and clock-to-output times are the insertion
-delay of section 3.1 seen from the pin: a controller whose tree reaches the instance's
-clk pin about one mean insertion delay before its own registers sees
-the budgets of section 5.1.
+(``7_views.380fb00fa352ca24``), written under the sign-off SDC without
+an input driver. The long hold times and clock-to-output times are the
+insertion delay of section 3.1 seen from the pin: a controller whose
+tree reaches the instance's clk pin about one mean insertion delay
+before its own registers sees the budgets of section 5.1. The spread
+between the earliest and the latest clock-to-output time of the
+m_axis outputs comes from the two sources behind them, the output
+buffer SRAM's read data and the status registers.
 
 5.3 Model accuracy
 ------------------
 
-The func models of ``7_views.5cc1cae66a9c2dba`` were compared at SS by
+write_timing_model sets the SDC's derates aside while it writes a
+model, and it keeps one clock-to-output table per output, that of the
+latest path. The models are therefore written from libraries whose
+cell delays carry the derates (the early copy for min paths and the
+late copy for max paths) and from the SPEF with its wire resistance
+scaled by the net derates. Their clock-to-output tables are then set to
+the block's own latest and earliest arrivals from the registers at the
+sign-off load of 10 fF, keeping the tool's slope over the load, because
+the tool's tables came out 13 to 21 ps later than those arrivals. The
+run record Derated Timing Models describes the method and its check.
+
+The func models of ``7_views.380fb00fa352ca24`` were compared at SS by
 ``make views-check`` with the flat block ``6_final.6d1d0137946e9774``
-and its SPEF, under the same port budgets, once with the input drivers
-of func.sdc and once without them, as described in the run record
-Hand-off Views against the Flat Block. The models are optimistic at
-every port. The margins listed in the following table are the larger
-difference of the two variants, rounded up to the next whole ps above
-the reported value, and the controller must add them to the models'
-slack until the views are corrected.
+and its SPEF, under the same port budgets, once without input drivers
+and once with the BUFx4 drivers of func.sdc, the clk pin's included.
+The largest differences of model slack from flat slack are listed in
+the following table. A positive difference means that the model is
+optimistic.
 
-=====================  ===================  ===================
-Ports                  Setup margin (ps)    Hold margin (ps)
-=====================  ===================  ===================
-Inputs                 44                   38
-scan_out               40                   94
-s_axis_tready          32                   214
-m_axis                 39                   248
-=====================  ===================  ===================
+=====================  ===================  ===================  ===================  ===================
+Ports                  Setup, no drivers    Hold, no drivers     Setup, drivers       Hold, drivers
+=====================  ===================  ===================  ===================  ===================
+Inputs                 -1.9 to -0.4         -1.7 to -0.8         -1.3 to +0.3         +0.6 to +1.7
+scan_out               -2.2 to -1.4         -0.6 to +0.1         +4.5 to +5.3         -5.4 to -4.8
+s_axis_tready          -2.5                 +0.4                 +4.2                 -4.5
+m_axis                 -2.3 to -1.1         -0.1 to +0.7         +4.4 to +5.6         -4.9 to -4.2
+=====================  ===================  ===================  ===================  ===================
 
-rst_n is not in the table, because its bound is a path exception in the
-flat block and a setup arc in the model, and the two do not compare.
-
-The models leave out the 5% derates that sign-off applied, and each
-output has one clock-to-output table, that of its latest path, which
-the controller's hold analysis also reads. Only SS was compared, and the
-same causes apply at TT and FF. Hold at the controller's registers that
-capture m_axis and s_axis_tready must therefore be taken from the
-minimum clock-to-output of the flat block (698 ps at SS for
-m_axis_tvalid from an ideal edge at the clk pin, against 857 ps in the
-model, both from the same comparison), or from flat timing with the
-delivered netlist and SPEF.
+Without drivers, every port agrees within 2.5 ps. With a driver on the
+clk pin, the outputs come out about 5 ps early in the models, because
+the driver then sees only the model's pin capacitance (1.84 fF at SS)
+instead of the block's clock input net. A controller that drives the
+clk pin from a BUFx4-class buffer must add 6 ps to the models' setup
+slack at the outputs and 2 ps to their hold slack at the inputs. rst_n
+is not in the table, because its bound is a path exception in the flat
+block and a setup arc in the model, and the two do not compare. Only SS
+was compared. TT and FF use the same method.
 
 6. Power
 ========
@@ -363,7 +379,7 @@ Eight instances at the workload draw an estimated 703.1 mW.
 7. Blockages and Keep-outs
 ==========================
 
-The abstract of ``7_views.5cc1cae66a9c2dba`` obstructs M1 to M9, and
+The abstract of ``7_views.380fb00fa352ca24`` obstructs M1 to M9, and
 the threshold-implant layers, over the whole outline from y 0 to
 143.924 um, except for the openings listed in the following table. The
 top 0.796 um of the outline holds no metal of the macro.
@@ -384,7 +400,7 @@ The controller may not route over the macro on any layer, M8 and M9
 included, since the grid uses them. The distance from each edge of the
 outline to the nearest metal of the macro, pins' drawn metal included,
 is listed in the following table (um, from the GDS of
-``7_views.5cc1cae66a9c2dba``).
+``7_views.380fb00fa352ca24``).
 
 =====  ======  ======  ======  ======
 Layer  West    East    South   North

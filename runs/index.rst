@@ -52,6 +52,8 @@ sign-off of 6_final.2d5c5a8     GDS          -8.9       n/a         +5.0 FF    0
 sign-off of 6_final.6d1d013     GDS          stopped    n/a         stopped    n/a      n/a        92,198    11,801
 sign-off of 6_final.6d1d013     GDS          +5.1       n/a         +1.1 SS    0        0          92,198    11,801
 5_eco trims (trial)             ECO          +2.8 X     0 X         +5.0 X     0        n/a        94,169    n/a
+clean run of 4844241 (stopped)  det. route   stopped    stopped     stopped    n/a      stopped    n/a       n/a
+7_views.380fb00fa352ca24        views        n/a        n/a         n/a        n/a      n/a        92,198    11,801
 ==============================  ===========  =========  ==========  =========  =======  =========  ========  ========
 
 Runs marked void were made from a netlist in which synthesis had dropped
@@ -98,6 +100,13 @@ second, with the hold pass, is the one that sign-off read. The first
 sign-off run of it was stopped once it had failed only on stale pending
 rows, and the second is the complete run.
 
+The clean run of commit ``4844241`` was a ``make signoff`` from an
+empty build folder. It was stopped in detailed routing when the views
+were changed to carry the derates, so that the release run would build
+the new views. ``7_views.380fb00fa352ca24`` is the views stage with the
+derated models, built on ``6_final.6d1d0137946e9774``
+(``views_derated.rst``).
+
 2. Records
 ==========
 
@@ -128,6 +137,8 @@ The runs that decided something have a record of their own:
   the ECO's trims of late launch branches and port registers.
 * ``full_ac7f3e5.rst``: the run at the fixed outline with the 60 um
   clock wires and the ECO's single-branch trims, and its sign-off.
+* ``views_derated.rst``: timing models with the sign-off derates and
+  an early model for min paths.
 * ``eco_incremental.rst``: the ECO stage with new cells and rerouting
   of the touched nets, stopped in the router's first pass. S marks the
   ECO session's timing before the new wires were drawn.
