@@ -305,13 +305,13 @@ sign-off load of 10 fF, keeping the tool's slope over the load, because
 the tool's tables came out 13 to 21 ps later than those arrivals. The
 run record Derated Timing Models describes the method and its check.
 
-The func models of ``7_views.380fb00fa352ca24`` were compared at SS by
-``make views-check`` with the flat block ``6_final.6d1d0137946e9774``
-and its SPEF, under the same port budgets, once without input drivers
-and once with the BUFx4 drivers of func.sdc, the clk pin's included.
-The largest differences of model slack from flat slack are listed in
-the following table. A positive difference means that the model is
-optimistic.
+The func models of ``7_views.380fb00fa352ca24`` were compared at SS,
+TT and FF by ``make views-check`` with the flat block
+``6_final.6d1d0137946e9774`` and its SPEF, under the same port budgets,
+once without input drivers and once with the BUFx4 drivers of func.sdc,
+the clk pin's included. The largest differences of model slack from
+flat slack at SS are listed in the following table. A positive
+difference means that the model is optimistic.
 
 =====================  ===================  ===================  ===================  ===================
 Ports                  Setup, no drivers    Hold, no drivers     Setup, drivers       Hold, drivers
@@ -322,15 +322,16 @@ s_axis_tready          -2.5                 +0.4                 +4.2           
 m_axis                 -2.3 to -1.1         -0.1 to +0.7         +4.4 to +5.6         -4.9 to -4.2
 =====================  ===================  ===================  ===================  ===================
 
-Without drivers, every port agrees within 2.5 ps. With a driver on the
-clk pin, the outputs come out about 5 ps early in the models, because
-the driver then sees only the model's pin capacitance (1.84 fF at SS)
-instead of the block's clock input net. A controller that drives the
-clk pin from a BUFx4-class buffer must add 6 ps to the models' setup
-slack at the outputs and 2 ps to their hold slack at the inputs. rst_n
-is not in the table, because its bound is a path exception in the flat
-block and a setup arc in the model, and the two do not compare. Only SS
-was compared. TT and FF use the same method.
+Without drivers, every port agrees within 2.5 ps at every corner. With
+a driver on the clk pin, the outputs come out early in the models, by
+up to 5.6 ps at SS, 3.3 ps at TT and 2.1 ps at FF, because the driver
+then sees only the model's pin capacitance (1.84 fF at SS) instead of
+the block's clock input net. A controller that drives the clk pin from
+a BUFx4-class buffer must add 6 ps (SS), 4 ps (TT) or 3 ps (FF) to the
+models' setup slack at the outputs, and 2 ps to their hold slack at
+the inputs. rst_n is not in the table, because its bound is a path
+exception in the flat block and a setup arc in the model, and the two
+do not compare.
 
 6. Power
 ========

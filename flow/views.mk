@@ -68,14 +68,22 @@ views-summary: views
 
 # ================================================================ comparison
 # The macro's Liberty and LEF in place of the block, against the flat block
-# with its SPEF, both under func.sdc at SS, with the input drivers of
-# func.sdc and without them.
+# with its SPEF, both under func.sdc at each corner, with the input drivers
+# of func.sdc and without them.
 views-check: views
-	mkdir -p build/views_check
-	for variant in signoff ideal; do \
-	    for step in flat model; do \
-	        log=build/views_check/$${step}_$${variant}.log; \
-	        STEP=$$step VARIANT=$$variant $(VIEWS_RUN) flow/views_check.tcl > $$log 2>&1 || { tail -20 $$log; exit 1; }; \
-	    done; \
+	pids=""; \
+	for corner in $(VIEWS_CORNERS); do \
+	    mkdir -p build/views_check/$$corner; \
+	    for variant in signoff ideal; do \
+	        for step in flat model; do \
+	            log=build/views_check/$$corner/$${step}_$${variant}.log; \
+	            CORNER=$$corner STEP=$$step VARIANT=$$variant $(VIEWS_RUN) flow/views_check.tcl \
+	                > $$log 2>&1 || { tail -20 $$log; exit 1; }; \
+	        done; \
+	    done & \
+	    pids="$$pids $$!"; \
+	done; \
+	status=0; for pid in $$pids; do wait $$pid || status=1; done; test $$status -eq 0
+	for corner in $(VIEWS_CORNERS); do \
+	    cat build/views_check/$$corner/ports_signoff.txt build/views_check/$$corner/ports_ideal.txt; \
 	done
-	cat build/views_check/ports_signoff.txt build/views_check/ports_ideal.txt

@@ -7,9 +7,9 @@ source flow/corners.tcl
 set_thread_count 4
 set step   $::env(STEP)
 set variant $::env(VARIANT)
-set corner SS
+set corner $::env(CORNER)
 set views  $build/views
-set work   build/views_check
+set work   build/views_check/$corner
 file mkdir $work
 
 # Sign-off reads the clock gate without its 'when' condition, as in the views.

@@ -8,10 +8,12 @@ Derated Timing Models
 ``make views`` (stamp ``7_views.380fb00fa352ca24``, commit 046d1b6)
 wrote the hand-off views from the final database
 ``6_final.6d1d0137946e9774``, and ``make views-check`` compared the
-func models at SS with the flat block. The run used a build folder
+func models at SS, TT and FF with the flat block. The run used a build folder
 that held that database from the run record Full Run at the Fixed
 Outline. OpenROAD ran at 4 threads a session, with the three corners
-side by side. The views took 12 minutes and the comparison 3.
+side by side. The views took 12 minutes and the comparison at SS 3.
+The comparison at TT and FF came later, with the corner loop of
+``make views-check``, three corners side by side in 7 minutes.
 
 2. Cause
 ========
@@ -93,7 +95,9 @@ Outputs, hold     up to +248           -0.6 to +0.7         -5.4 to -4.2
 ================  ===================  ===================  ===================
 
 The before figures are the larger of the two variants of the previous
-comparison. With a driver on the clk pin, the outputs come out about
+comparison, which ran at SS only. At TT and FF, without drivers, every
+port agrees within 1.9 ps, and with drivers the outputs come out up to
+3.3 ps (TT) and 2.1 ps (FF) early in the models. With a driver on the clk pin, the outputs come out about
 5 ps early in the model, because the driver then sees only the model's
 pin capacitance instead of the block's clock input net. Alcester-LDPC
 Integration, section 5.3, gives the margins that follow.
@@ -104,9 +108,8 @@ and ``--only corners`` passed.
 5. Not checked
 ==============
 
-Only the func models at SS were compared with the flat block. The TT
-and FF models and the shift and capture models were written by the same
-steps and were not compared. The early model is read only for min
+Only the func models were compared with the flat block. The shift and
+capture models were written by the same steps and were not compared. The early model is read only for min
 paths. Its setup arcs equal those of the late model and are not meant
 to be used. No top has yet been timed with both models loaded by a tool
 other than OpenSTA.
