@@ -15,7 +15,8 @@ are on the south edge.
 Every figure in this document names the run that made it. Layout and
 model figures come from ``make views`` (stamp
 ``7_views.380fb00fa352ca24``) on the final database
-``6_final.6d1d0137946e9774``, which the flow built at commit e0f27bd.
+``6_final.6d1d0137946e9774``, which ``make signoff`` built from an
+empty build folder at commit 046d1b6 (run record Release Run).
 Sign-off and own-check figures name their database where they are
 given. The SRAMs have typical views only, which every
 corner reads, so every timing, power and IR figure that involves an

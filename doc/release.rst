@@ -1,19 +1,22 @@
 =====================================
-Alcester-LDPC Release 1.0
+Alcester-LDPC Release 1.1
 =====================================
 
 1. Release
 ==========
 
-Release 1.0 of the alcester_ldpc macro is the commit tagged ``v1.0``.
-Its figures come from the full run recorded in Full Run with the
-Changed RTL, made in a fresh checkout with an empty build folder on the
-flow of commit ``d85c7da``, whose final database is
-``6_final.2d5c5a8da4f93e2a``. The release commit adds only records,
-documents, the pending list and the rebuilt views to that flow, none of
-which is an input of a flow stage. The
-macro is delivered with the views of section 2 and the integration
-notes of Alcester-LDPC Integration.
+Release 1.1 of the alcester_ldpc macro is the commit tagged ``v1.1``.
+Its figures come from one ``make signoff SIGNOFF_ARGS=--record`` run
+in a fresh checkout of commit ``046d1b6`` with an empty build folder,
+recorded in Release Run. The release commit adds only records,
+documents and the corner loop of ``make views-check``
+(flow/views.mk and flow/views_check.tcl) to that commit, none of which
+is an input of a flow stage or of the views. The macro is delivered with the
+views of section 2 and the integration notes of Alcester-LDPC
+Integration.
+
+Release 1.1 replaces release 1.0 (tag ``v1.0``), whose open items are
+listed in section 5.
 
 2. Views
 ========
@@ -22,43 +25,42 @@ notes of Alcester-LDPC Integration.
 ``build/alcester_ldpc/views``, and ``make signoff`` builds them before
 the sign-off run. The views are listed in the following table.
 
-=================================  ==========================================  =========
-View                               Content                                     Committed
-=================================  ==========================================  =========
-alcester_ldpc.gds                  Layout, SRAM cells empty (kit abstracts)    no
-alcester_ldpc.lef                  Abstract: size, pins, M9 supply pins,       yes
-                                   obstructions
-alcester_ldpc_MODE_CORNER.lib      Timing models of func, shift and capture    yes
-                                   at SS, TT and FF
-alcester_ldpc.v                    Netlist without fill and tap cells          no
-alcester_ldpc_physical.v           Netlist with fill, tap and supply pins      no
-spef/alcester_ldpc_CORNER.spef     Extracted parasitics, SS, TT and FF         no
-sdc/MODE.sdc                       Constraints of each mode as signed off      no
-=================================  ==========================================  =========
+=====================================  ==========================================  =========
+View                                   Content                                     Committed
+=====================================  ==========================================  =========
+alcester_ldpc.gds                      Layout, SRAM cells empty (kit abstracts)    no
+alcester_ldpc.lef                      Abstract: size, pins, M9 supply pins,       yes
+                                       obstructions
+alcester_ldpc_MODE_CORNER.lib          Timing models of func, shift and capture    yes
+                                       at SS, TT and FF, for max paths
+alcester_ldpc_MODE_CORNER_early.lib    The same, earliest clock-to-output, for     yes
+                                       min paths
+alcester_ldpc.v                        Netlist without fill and tap cells          no
+alcester_ldpc_physical.v               Netlist with fill, tap and supply pins      no
+spef/alcester_ldpc_CORNER.spef         Extracted parasitics, SS, TT and FF         no
+sdc/MODE.sdc                           Constraints of each mode as signed off      no
+=====================================  ==========================================  =========
 
 The committed abstract and models are compared with the ones just built
-by the sign-off run (check rebuilt).
+by the sign-off run (check rebuilt). The models carry the sign-off
+derates, and ``make views-check`` compares them with the flat block
+(Alcester-LDPC Integration, section 5.3).
 
 3. Status
 =========
 
-The macro is not signed off. Its complete sign-off run passed every
-check but the four listed in the following table, which stand in the
-pending list with their causes.
+The macro is not signed off. Its sign-off run passed every check but
+mutants, which stands in the pending list with its cause, as listed in
+the following table.
 
 ==========================  ==================================  ==================
 Item                        Figure                              Limit
 ==========================  ==================================  ==================
-Setup, func, SS             -8.9 ps at 1 of 23,916 endpoints    0
-Port-register skew, FF      44.5 ps at 1 of 464 registers       44.4 ps
-Die area                    41,216 um2                          41,177 um2
-Mutants caught              24 of 30                            26 of 30
+Mutants caught              24 of 30 (control 16 of 20)         26 of 30
 ==========================  ==================================  ==================
 
-The Liberty models leave out the sign-off derates and keep one
-clock-to-output table per output, so they are optimistic against the
-flat block (Alcester-LDPC Integration, section 5.3). The ECO stage
-swaps threshold flavours only.
+The ECO stage swaps threshold flavours and trims clock branches only,
+and does not insert cells.
 
 4. Estimates
 ============
@@ -74,29 +76,33 @@ Timing through every SRAM            The SRAMs have one typical Liberty view, wh
 Power of the SRAMs and in total      Typical view, plus the 3 mW per SRAM of the
                                      specification's limit
 Static IR drop                       The SRAM currents above
-Port timing of the Liberty models    write_timing_model leaves out the 5% derates and
-                                     keeps one clock-to-output table per output, the
-                                     latest (Alcester-LDPC Integration, section 5.3)
+Port timing of the Liberty models    The derates are carried by scaled copies of the
+                                     libraries, and the clock-to-output tables are
+                                     set to the block's arrivals at 10 fF; compared
+                                     with the flat block in func mode only
 ===================================  ==================================================
 
-5. After Release 1.0
-====================
+5. Changes from Release 1.0
+===========================
 
-The run at the fixed outline (run record Full Run at the Fixed Outline,
-final database ``6_final.6d1d0137946e9774``) closes three of the four
-open items of release 1.0, as listed in the following table. Its views
-replace those of release 1.0 under ``views/``. It is not a release,
-because its first stages were reused from another clone rather than
-built by one ``make signoff`` from a clean checkout of its own commit.
+Release 1.0 (``v1.0``) was made from ``6_final.2d5c5a8da4f93e2a`` and
+had four open items and models without derates. The changes are listed
+in the following table.
 
 ==========================  ==================================  ==================================
-Item                        Release 1.0                         Run at the fixed outline
+Item                        Release 1.0                         Release 1.1
 ==========================  ==================================  ==================================
 Setup, func, SS             -8.9 ps at 1 endpoint               +5.1 ps
 Port-register skew, FF      44.5 ps at 1 of 464 registers       25.3 ps, worst register
 Die area                    41,216 um2                          41,176.6 um2
 Mutants caught              24 of 30                            24 of 30 (open)
+Model accuracy, outputs     up to 248 ps optimistic in hold     within 2.5 ps, no input drivers
 ==========================  ==================================  ==================================
 
-The estimates of section 4 and the derates left out of the Liberty
-models apply to these views too.
+Setup and port skew were closed by buffering clock wires over 60 um in
+the tree stage and by trimming single clock branches in the ECO stage,
+the die area by sizing the core from the fixed outline (run records
+Clock Branches: Long Wires and Single-Branch Trims, and Full Run at
+the Fixed Outline), and the model
+accuracy by the derated libraries and the early model (run record
+Derated Timing Models).

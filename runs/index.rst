@@ -54,6 +54,7 @@ sign-off of 6_final.6d1d013     GDS          +5.1       n/a         +1.1 SS    0
 5_eco trims (trial)             ECO          +2.8 X     0 X         +5.0 X     0        n/a        94,169    n/a
 clean run of 4844241 (stopped)  det. route   stopped    stopped     stopped    n/a      stopped    n/a       n/a
 7_views.380fb00fa352ca24        views        n/a        n/a         n/a        n/a      n/a        92,198    11,801
+release run of 046d1b6          GDS, views   +5.1       n/a         +1.1 SS    0        0          92,198    11,801
 ==============================  ===========  =========  ==========  =========  =======  =========  ========  ========
 
 Runs marked void were made from a netlist in which synthesis had dropped
@@ -107,6 +108,11 @@ the new views. ``7_views.380fb00fa352ca24`` is the views stage with the
 derated models, built on ``6_final.6d1d0137946e9774``
 (``views_derated.rst``).
 
+The last row is the release run: one ``make signoff
+SIGNOFF_ARGS=--record`` in a fresh checkout of commit ``046d1b6`` with
+an empty build folder, which made every stage again with the same
+stamps and the same results (``release_046d1b6.rst``).
+
 2. Records
 ==========
 
@@ -139,6 +145,8 @@ The runs that decided something have a record of their own:
   clock wires and the ECO's single-branch trims, and its sign-off.
 * ``views_derated.rst``: timing models with the sign-off derates and
   an early model for min paths.
+* ``release_046d1b6.rst``: the release run from an empty build folder
+  and its sign-off.
 * ``eco_incremental.rst``: the ECO stage with new cells and rerouting
   of the touched nets, stopped in the router's first pass. S marks the
   ECO session's timing before the new wires were drawn.

@@ -14,14 +14,14 @@ over nine SRAMs. The macro is one of eight in an SSD controller.
 ## Targets and results
 
 Each figure names the run that made it: a flow stage by its content
-stamp, or a make target. Sign-off figures come from the complete
-`make signoff SIGNOFF_ARGS=--record` on `6_final.6d1d0137946e9774`
-(route `5_route.62ea2ef5f20aef1c`, ECO `5_eco.880581d5daa15919`) at
-commit `f584698`, recorded in `runs/signoff.csv` and
-`runs/full_ac7f3e5.rst`. The stages through routing were made from an
-empty build folder at commit `ac7f3e5` and reused by content stamp; the
-ECO stage onwards were made at `e0f27bd`. The SRAMs have typical views
-only, so every timing figure through them is an estimate.
+stamp, or a make target. Sign-off and own-check figures come from one
+`make signoff SIGNOFF_ARGS=--record` in a fresh checkout of commit
+`046d1b6` with an empty build folder, which built every stage from
+synthesis to the views (`6_final.6d1d0137946e9774`, route
+`5_route.62ea2ef5f20aef1c`, ECO `5_eco.880581d5daa15919`, views
+`7_views.380fb00fa352ca24`), recorded in `runs/signoff.csv` and
+`runs/release_046d1b6.rst`. The SRAMs have typical views only, so every
+timing figure through them is an estimate.
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
@@ -48,13 +48,14 @@ only, so every timing figure through them is an estimate.
 | Planned size | 80,000 cells (corrected from 50,000) | 79,729 logic cells synthesized, 92,198 placed at the end (taps and fill aside) | `6_final.6d1d0137946e9774` |
 | Routing | no overflow, no violation, M1 to M7 | 0 overflow, 0 violations; sign-off routing passes | `5_route.62ea2ef5f20aef1c` |
 | DRC, LVS | no marker beyond a stock block's | none; LVS passes (7 of 7) | sign-off |
-| Hand-off views | committed views equal the built ones | rebuilt passes, 10 of 10 | `7_views.5cc1cae66a9c2dba` |
+| Hand-off views | committed views equal the built ones | rebuilt passes, 19 of 19 | `7_views.380fb00fa352ca24` |
+| Timing models against the flat block | none | within 2.5 ps at every port, SS, TT and FF, without input drivers | `make views-check` |
 | Four-state reset | no control output unknown | passes | `make own-checks` |
 | Scan shift | every chain | 8 chains of 1,416 flops, intact | `make own-checks` |
 
 ## Status
 
-The design is not signed off. The complete sign-off run ended
+The design is not signed off. The sign-off run of the release run ended
 
     SIGNOFF OPEN alcester_ldpc (not signed off): 27 passed; open: mutants
 
@@ -64,34 +65,38 @@ logic, which passes). Three attempts from the ports on each of the six
 survivors, listed in the pending row, did not reach them.
 
 Closed since release 1.0, each at its cause (`runs/clock_branches.rst`,
-`runs/full_ac7f3e5.rst`): the die area, by sizing the core from the
-fixed outline; setup at SS and port-register skew, by buffering the
-tree's clock wires over 60 um, which had come out late once routed, and
-by trimming single clock branches by threshold flavour in the ECO
-stage; and the hold misses that the ECO's skew trim opened, by a hold
-pass on the clock side. The first complete sign-off run of this
-database failed slack and clocks only on their pending rows, which
-were then removed, and the run was repeated in full. Hold at SS is the
-thinnest margin, +1.1 ps.
+`runs/full_ac7f3e5.rst`, `runs/views_derated.rst`): the die area, by
+sizing the core from the fixed outline; setup at SS and port-register
+skew, by buffering the tree's clock wires over 60 um, which had come
+out late once routed, and by trimming single clock branches by
+threshold flavour in the ECO stage; the hold misses that the ECO's skew
+trim opened, by a hold pass on the clock side; and the timing models'
+missing derates and single clock-to-output table, by derated libraries
+and an early model for min paths. Hold at SS is the thinnest margin,
++1.1 ps.
 
 There is one hierarchy level, so there is no flat timing across levels
 to run.
 
 ## Release
 
-Release 1.0 is the commit tagged `v1.0` (`d3685e7`), made from run
-`6_final.2d5c5a8da4f93e2a`, which missed setup, port-register skew and
-the die area; `doc/release.rst` records it. The figures above come from
-a later run and are not yet a release: a release needs a complete
-`make signoff` from a clean checkout of its own commit, and the run
-above reused its first stages from another clone. `doc/integration.rst`
-gives what the controller needs to place and time the macro.
+Release 1.1 is the commit tagged `v1.1`. Its figures are those above,
+from the `make signoff` of commit `046d1b6` from an empty build folder;
+the release commit adds only records, documents and the corner loop of
+`make views-check` to it, none of them an input of a flow stage or the
+views. It is not signed off: mutants stay open. It replaces release 1.0
+(`v1.0`, `d3685e7`, run `6_final.2d5c5a8da4f93e2a`), which missed
+setup, port-register skew and the die area. `doc/release.rst` lists the
+views, the open item and the estimates, and `doc/integration.rst` gives
+what the controller needs to place and time the macro.
+
 `make views` builds the views (GDS, LEF abstract, Liberty models of
-func, shift and capture at SS, TT and FF, netlists with and without
-physical cells, SPEF for each corner, and the SDC of each mode) into
-`build/alcester_ldpc/views`, and `make signoff` builds them before the
-sign-off run. The LEF and Liberty files are also committed under
-`views/`, and sign-off compares them with the ones just built.
+func, shift and capture at SS, TT and FF for max paths and early models
+for min paths, netlists with and without physical cells, SPEF for each
+corner, and the SDC of each mode) into `build/alcester_ldpc/views`, and
+`make signoff` builds them before the sign-off run. The LEF and Liberty
+files are also committed under `views/`, and sign-off compares them
+with the ones just built.
 
 ## Use
 
@@ -131,6 +136,6 @@ the ASAP7 platform in `$FLOW_HOME/platforms/asap7`.
 | `doc/model_checking.rst` | the Murphi models |
 | `doc/floorplan.rst` | floorplan, macros, pins, grid, clock tree, routing and ECO |
 | `doc/integration.rst` | instance, pins, clock, port timing, power, keep-outs, reset, scan, latency |
-| `doc/release.rst` | release 1.0: views, open items, estimates |
+| `doc/release.rst` | release 1.1: views, open item, estimates, changes from 1.0 |
 | `doc/own_checks.rst` | the project's own sign-off scripts |
 | `runs/` | the run table and run records |
