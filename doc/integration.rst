@@ -334,6 +334,26 @@ the inputs. rst_n is not in the table, because its bound is a path
 exception in the flat block and a setup arc in the model, and the two
 do not compare.
 
+The shift and capture models of the same views were compared in the
+same way at SS, TT and FF. At every port whose paths start or end at a
+register they agree with the flat block exactly as the func models do,
+because the paths are the same and only the budgets differ. In
+test_mode rst_n also reaches s_axis_tready and m_axis_tvalid through
+the handshake gates, and those combinational arcs are pessimistic in
+the models, as listed in the following table for the runs without
+input drivers. Their hold slack agrees within 1.0 ps.
+
+=======  =====================================  =====================================
+Corner   Setup, rst_n to s_axis_tready          Setup, rst_n to m_axis_tvalid
+=======  =====================================  =====================================
+SS       -18.7                                  -12.8
+TT       -12.4                                  -9.1
+FF       -9.0                                   -6.9
+=======  =====================================  =====================================
+
+Differences are in ps, from ``make views-check`` on
+``7_views.380fb00fa352ca24``.
+
 6. Power
 ========
 

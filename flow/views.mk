@@ -68,22 +68,26 @@ views-summary: views
 
 # ================================================================ comparison
 # The macro's Liberty and LEF in place of the block, against the flat block
-# with its SPEF, both under func.sdc at each corner, with the input drivers
-# of func.sdc and without them.
+# with its SPEF, under each mode's SDC at each corner, with the input
+# drivers of the SDC and without them.
 views-check: views
 	pids=""; \
 	for corner in $(VIEWS_CORNERS); do \
-	    mkdir -p build/views_check/$$corner; \
-	    for variant in signoff ideal; do \
-	        for step in flat model; do \
-	            log=build/views_check/$$corner/$${step}_$${variant}.log; \
-	            CORNER=$$corner STEP=$$step VARIANT=$$variant $(VIEWS_RUN) flow/views_check.tcl \
-	                > $$log 2>&1 || { tail -20 $$log; exit 1; }; \
+	    for mode in $(VIEWS_MODES); do \
+	        mkdir -p build/views_check/$$corner/$$mode; \
+	        for variant in signoff ideal; do \
+	            for step in flat model; do \
+	                log=build/views_check/$$corner/$$mode/$${step}_$${variant}.log; \
+	                CORNER=$$corner MODE=$$mode STEP=$$step VARIANT=$$variant $(VIEWS_RUN) flow/views_check.tcl \
+	                    > $$log 2>&1 || { tail -20 $$log; exit 1; }; \
+	            done; \
 	        done; \
 	    done & \
 	    pids="$$pids $$!"; \
 	done; \
 	status=0; for pid in $$pids; do wait $$pid || status=1; done; test $$status -eq 0
 	for corner in $(VIEWS_CORNERS); do \
-	    cat build/views_check/$$corner/ports_signoff.txt build/views_check/$$corner/ports_ideal.txt; \
+	    for mode in $(VIEWS_MODES); do \
+	        cat build/views_check/$$corner/$$mode/ports_signoff.txt build/views_check/$$corner/$$mode/ports_ideal.txt; \
+	    done; \
 	done

@@ -8,8 +8,9 @@ set_thread_count 4
 set step   $::env(STEP)
 set variant $::env(VARIANT)
 set corner $::env(CORNER)
+set mode   $::env(MODE)
 set views  $build/views
-set work   build/views_check/$corner
+set work   build/views_check/$corner/$mode
 file mkdir $work
 
 # Sign-off reads the clock gate without its 'when' condition, as in the views.
@@ -61,9 +62,9 @@ if {$step eq "flat"} {
     set sta_recovery_removal_checks_enabled 1
     set sta_gated_clock_checks_enabled 1
     if {$variant eq "signoff"} {
-        read_constraints constraints/func.sdc
+        read_constraints constraints/$mode.sdc
     } else {
-        read_constraints $views/sdc/func_model.sdc
+        read_constraints $views/sdc/${mode}_model.sdc
     }
 
     set reference [lindex [array get ::clock_arrival::chosen] 1]
@@ -104,23 +105,30 @@ read_lef $platform/lef/asap7_tech_1x_201209.lef
 read_lef $platform/lef/asap7sc7p5t_28_R_1x_220121a.lef
 read_lef $views/alcester_ldpc.lef
 read_corner $corner
-read_liberty -max $views/alcester_ldpc_func_$corner.lib
-read_liberty -min $views/alcester_ldpc_func_${corner}_early.lib
+read_liberty -max $views/alcester_ldpc_${mode}_$corner.lib
+read_liberty -min $views/alcester_ldpc_${mode}_${corner}_early.lib
 read_verilog $work/views_top.v
 link_design views_top
 
 # ============================================================== model constraints
-# func.sdc with its reference register replaced by that register's
+# The mode's SDC with its reference register replaced by that register's
 # arrivals in the flat block, with or without the input drivers as there.
 # OpenSTA takes the reference's late arrival for every max delay and its
 # early arrival for every min delay, outputs included. The derates are
 # already in the model.
-create_clock -name core_clk -period 888 [get_ports clk]
+#                   period  test_mode  scan_en  input  output
+set mode_values [dict create \
+    func    {          888     0          0        355    445  } \
+    shift   {         5000     1          1       2000   2000  } \
+    capture {         5000     1          0       2000   2000  }]
+lassign [dict get $mode_values $mode] period test_value scan_value input_max output_max
+
+create_clock -name core_clk -period $period [get_ports clk]
 set_propagated_clock [get_clocks core_clk]
 set_clock_uncertainty -setup 27 [get_clocks core_clk]
 set_clock_uncertainty -hold  8  [get_clocks core_clk]
-set_case_analysis 0 [get_ports test_mode]
-set_case_analysis 0 [get_ports scan_en]
+set_case_analysis $test_value [get_ports test_mode]
+set_case_analysis $scan_value [get_ports scan_en]
 set_load 10 [all_outputs]
 if {$variant eq "signoff"} {
     set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
@@ -128,18 +136,24 @@ if {$variant eq "signoff"} {
 
 set inputs  [get_ports {s_axis_tdata* s_axis_tuser s_axis_tlast s_axis_tvalid m_axis_tready rst_n scan_in*}]
 set outputs [get_ports {s_axis_tready m_axis_tdata* m_axis_tuser m_axis_tlast m_axis_tvalid scan_out*}]
-set_input_delay  -clock core_clk -max [expr {355 + $reference_late}] $inputs
-set_input_delay  -clock core_clk -min [expr {0 + $reference_early}]  $inputs
-set_output_delay -clock core_clk -max [expr {445 - $reference_late}]  $outputs
-set_output_delay -clock core_clk -min [expr {0 - $reference_early}]  $outputs
-set_max_delay 1776 -ignore_clock_latency -from [get_ports rst_n]
-set_false_path -hold -from [get_ports rst_n]
+set_input_delay  -clock core_clk -max [expr {$input_max + $reference_late}]  $inputs
+set_input_delay  -clock core_clk -min [expr {0 + $reference_early}]          $inputs
+set_output_delay -clock core_clk -max [expr {$output_max - $reference_late}] $outputs
+set_output_delay -clock core_clk -min [expr {0 - $reference_early}]          $outputs
+
+# In func, rst_n reaches only the reset synchronizer, whose exceptions
+# apply to the whole pin. In test_mode it also feeds the reset tree and
+# the handshake outputs, which are timed as ports there.
+if {$mode eq "func"} {
+    set_max_delay 1776 -ignore_clock_latency -from [get_ports rst_n]
+    set_false_path -hold -from [get_ports rst_n]
+}
 
 # ============================================================== comparison
 set model_slacks [port_slacks]
 report_paths $work/model_${variant}_paths.txt
 set report [open $work/ports_$variant.txt w]
-puts $report "Port slack at $corner, func, variant $variant: flat block (6_final, SPEF) against the model (LEF and Liberty)"
+puts $report "Port slack at $corner, $mode, variant $variant: flat block (6_final, SPEF) against the model (LEF and Liberty)"
 puts $report [format "reference register %s, arrival %.1f to %.1f ps" $reference_pin $reference_early $reference_late]
 puts $report ""
 puts $report [format "%-18s %10s %10s %8s %10s %10s %8s" port "setup flat" "model" "diff" "hold flat" "model" "diff"]
