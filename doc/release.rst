@@ -15,6 +15,11 @@ is an input of a flow stage or of the views. The macro is delivered with the
 views of section 2 and the integration notes of Alcester-LDPC
 Integration.
 
+A second ``make signoff SIGNOFF_ARGS=--record`` from an empty build
+folder, in a fresh checkout of the release commit itself, made every
+stage again with the same stamps, the same ``runs/signoff.csv`` and the
+same views, recorded in Release Commit Run.
+
 Release 1.1 replaces release 1.0 (tag ``v1.0``), whose open items are
 listed in section 5.
 
@@ -79,7 +84,7 @@ Static IR drop                       The SRAM currents above
 Port timing of the Liberty models    The derates are carried by scaled copies of the
                                      libraries, and the clock-to-output tables are
                                      set to the block's arrivals at 10 fF; compared
-                                     with the flat block in func mode only
+                                     with the flat block in func, shift and capture
 ===================================  ==================================================
 
 5. Changes from Release 1.0

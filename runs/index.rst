@@ -55,6 +55,8 @@ sign-off of 6_final.6d1d013     GDS          +5.1       n/a         +1.1 SS    0
 clean run of 4844241 (stopped)  det. route   stopped    stopped     stopped    n/a      stopped    n/a       n/a
 7_views.380fb00fa352ca24        views        n/a        n/a         n/a        n/a      n/a        92,198    11,801
 release run of 046d1b6          GDS, views   +5.1       n/a         +1.1 SS    0        0          92,198    11,801
+mutants at patience 10          mutants      stopped    n/a         n/a        n/a      n/a        n/a       n/a
+release run of fc3d6d9          GDS, views   +5.1       n/a         +1.1 SS    0        0          92,198    11,801
 ==============================  ===========  =========  ==========  =========  =======  =========  ========  ========
 
 Runs marked void were made from a netlist in which synthesis had dropped
@@ -108,10 +110,15 @@ the new views. ``7_views.380fb00fa352ca24`` is the views stage with the
 derated models, built on ``6_final.6d1d0137946e9774``
 (``views_derated.rst``).
 
-The last row is the release run: one ``make signoff
-SIGNOFF_ARGS=--record`` in a fresh checkout of commit ``046d1b6`` with
-an empty build folder, which made every stage again with the same
-stamps and the same results (``release_046d1b6.rst``).
+The release run of commit ``046d1b6`` was one ``make signoff
+SIGNOFF_ARGS=--record`` in a fresh checkout with an empty build folder,
+which made every stage again with the same stamps and the same results
+(``release_046d1b6.rst``). The mutants run at patience 10 was a
+``signoff run --only design,bench,mutants`` in a scratch clone, stopped
+once its proof commands showed the same time limit as at patience 3.
+The last row is the same ``make signoff`` in a fresh checkout of the
+release commit ``fc3d6d9`` on another machine, again with the same
+stamps and results (``release_fc3d6d9.rst``).
 
 2. Records
 ==========
@@ -147,6 +154,9 @@ The runs that decided something have a record of their own:
   an early model for min paths.
 * ``release_046d1b6.rst``: the release run from an empty build folder
   and its sign-off.
+* ``release_fc3d6d9.rst``: the same run at the release commit, the
+  mutant proofs' time limit, and the models in test modes against the
+  flat block.
 * ``eco_incremental.rst``: the ECO stage with new cells and rerouting
   of the touched nets, stopped in the router's first pass. S marks the
   ECO session's timing before the new wires were drawn.

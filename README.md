@@ -20,7 +20,10 @@ stamp, or a make target. Sign-off and own-check figures come from one
 synthesis to the views (`6_final.6d1d0137946e9774`, route
 `5_route.62ea2ef5f20aef1c`, ECO `5_eco.880581d5daa15919`, views
 `7_views.380fb00fa352ca24`), recorded in `runs/signoff.csv` and
-`runs/release_046d1b6.rst`. The SRAMs have typical views only, so every
+`runs/release_046d1b6.rst`. The same command in a fresh checkout of the
+release commit `fc3d6d9`, also from an empty build folder, made every
+stage again with the same stamps and wrote the same `runs/signoff.csv`
+(`runs/release_fc3d6d9.rst`). The SRAMs have typical views only, so every
 timing figure through them is an estimate.
 
 | Target | Limit | Result | Run |
@@ -49,7 +52,7 @@ timing figure through them is an estimate.
 | Routing | no overflow, no violation, M1 to M7 | 0 overflow, 0 violations; sign-off routing passes | `5_route.62ea2ef5f20aef1c` |
 | DRC, LVS | no marker beyond a stock block's | none; LVS passes (7 of 7) | sign-off |
 | Hand-off views | committed views equal the built ones | rebuilt passes, 19 of 19 | `7_views.380fb00fa352ca24` |
-| Timing models against the flat block | none | within 2.5 ps at every port, SS, TT and FF, without input drivers | `make views-check` |
+| Timing models against the flat block | none | within 2.5 ps at every port, SS, TT and FF, func, shift and capture, without input drivers, except the test-mode arcs from rst_n, pessimistic by up to 18.7 ps | `make views-check` |
 | Four-state reset | no control output unknown | passes | `make own-checks` |
 | Scan shift | every chain | 8 chains of 1,416 flops, intact | `make own-checks` |
 
@@ -62,7 +65,11 @@ The design is not signed off. The sign-off run of the release run ended
 and every own check passed. One miss stands in `signoff/pending`: the
 benches catch 24 of 30 drawn mutants against 26 (16 of 20 in control
 logic, which passes). Three attempts from the ports on each of the six
-survivors, listed in the pending row, did not reach them.
+survivors, listed in the pending row, did not reach them, and the row
+gives the reason for each. The command's proof, which replaces a
+mutant that changes no output, stops after 20 s of CPU time and did
+not decide them. Raising patience from 3 to 10 left that limit as it
+was.
 
 Closed since release 1.0, each at its cause (`runs/clock_branches.rst`,
 `runs/full_ac7f3e5.rst`, `runs/views_derated.rst`): the die area, by
@@ -84,8 +91,10 @@ Release 1.1 is the commit tagged `v1.1`. Its figures are those above,
 from the `make signoff` of commit `046d1b6` from an empty build folder;
 the release commit adds only records, documents and the corner loop of
 `make views-check` to it, none of them an input of a flow stage or the
-views. It is not signed off: mutants stay open. It replaces release 1.0
-(`v1.0`, `d3685e7`, run `6_final.2d5c5a8da4f93e2a`), which missed
+views. It is not signed off, because mutants stay open. The release
+commit's own `make signoff` from an empty build folder gave the same
+stamps and figures (`runs/release_fc3d6d9.rst`). It replaces release
+1.0 (`v1.0`, `d3685e7`, run `6_final.2d5c5a8da4f93e2a`), which missed
 setup, port-register skew and the die area. `doc/release.rst` lists the
 views, the open item and the estimates, and `doc/integration.rst` gives
 what the controller needs to place and time the macro.
