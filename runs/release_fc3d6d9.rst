@@ -16,9 +16,8 @@ the release's README, so that the release commit has a clean run of
 its own.
 
 The stages, their stamps and their times are listed in the following
-table. Synthesis and placement shared the machine with a CI run, and
-the sign-off run and the own checks shared it with the comparison of
-section 4.
+table. Synthesis and placement ran beside a CI run, and the sign-off
+run and the own checks beside the comparison of section 4.
 
 =============  ==================================  ===========  ============
 Stage          Stamp                               Finished     Minutes
