@@ -354,10 +354,11 @@ FF       -9.0                                   -6.9
 Differences are in ps, from ``make views-check`` on
 ``7_views.380fb00fa352ca24``.
 
-The models hold only the port arcs. The block's own sign-off leaves
-+1.1 ps of hold slack at SS, and flat timing of the controller, with
-its own clock tree at the clk pin and its own extraction, can read the
-macro's internal hold a few ps worse than the block alone. This was
+The models hold only the port arcs. The worst hold slack of the
+block's own sign-off is +1.1 ps at SS, at an input (scan_in[5]), and
+flat timing of the controller, with its own clock tree at the clk pin
+and its own extraction, can read hold inside the macro a few ps worse
+than the block alone. This was
 not measured, because no controller netlist exists here, so the
 controller's flat timing should take in the macro's internal paths at
 least once.
