@@ -11,114 +11,116 @@ func at the SS corner with the sign-off derates and uncertainty. Runs
 before the clock tree have ideal clocks. Cell counts exclude taps and
 fill. The runs are listed in the following table.
 
-==============================  ===========  =========  ==========  =========  =======  =========  ========  ========
-Run                             Stage        WNS (ps)   TNS (ps)    Hold       Overfl.  DRC        Cells     Area um2
-==============================  ===========  =========  ==========  =========  =======  =========  ========  ========
-1_synth.8764ad9a58f022fa        synthesis    void       void        n/a        n/a      n/a        67,153    8,930
-3_place.f5e526f26b8d1f7c        placement    void       void        not run    n/a      n/a        73,229    10,408
-3_place.0d91e7199b362a50        placement    void       void        not run    n/a      n/a        73,434    10,418
-3_place.3c80da7adda80f9a        placement    -7.6       -7.6        not run    n/a      n/a        84,552    11,030
-4_cts.d3c5bf99b3d49eef          clock tree   -24.0      -78.3       -14.5 FF   n/a      n/a        93,385    n/a
-5_route.bc55f5bf3f747485        det. route   stopped    stopped     +9.2       0        stopped    n/a       n/a
-3_place.060314cf93b90c10        placement    +0.8       0           not run    n/a      n/a        84,678    11,034
-4_cts.2d489ac737175806          clock tree   -21.2      -352.8      +0.4       n/a      n/a        93,549    n/a
-5_route.19c2257cf08cbb28        route        -35.7 GR   -118.4 GR   +9.4 GR    0        0 router   89,288    11,633
-sign-off of 5_route.19c2257     GDS          -17.6      n/a         -2.2 FF    0        88         89,288    11,633
-3_place.e419f8873bd2277d        placement    +0.8       0           not run    n/a      n/a        84,678    11,034
-3_place.cc651589042c6862        placement    +3.9       0           not run    n/a      n/a        84,843    11,051
-4_cts.559aa80428b24747          clock tree   -13.2      -73.3       -3.6       n/a      n/a        95,886    n/a
-5_route.d60a67dc7f3f92b2        route        -27.9 GR   -81.0 GR    -1.5 GR    0        0 router   n/a       n/a
-5_eco.8c84d02c7bd51742          ECO          -3.5 X     -3.5 X      -6.4 X FF  0        lost       93,022    11,844
-5_eco.51760c919d2f4290          ECO          -3.5 X     -3.5 X      -6.4 X FF  0        0 router   93,022    11,844
-sign-off of 6_final.cd07a3b     GDS          -3.3       n/a         -6.4 FF    0        0          93,022    11,844
-3_place.dcfa71f74099543d        placement    +3.9       0           not run    0 GR     0 grid     84,843    11,051
-7_views.923b3b44feb63a07        views        n/a        n/a         n/a        n/a      n/a        93,022    11,844
-5_eco incremental (stopped)     ECO          +3.2 S     0 S         +5.2 S     0        stopped    93,071    n/a
-3_place.f16a9c5be716d7c9        placement    +2.2       0           not run    n/a      n/a        84,928    11,064
-4_cts.d065bff6188b21b3          clock tree   -135.6 f   -3,337 f    -3.2       n/a      stopped    96,158    n/a
-4_cts.2c2bfe20f2f1c38c          clock tree   EST-0104   stopped     n/a        n/a      stopped    n/a       n/a
-4_cts.9fe72ea74e821d90          clock tree   -25.6      -1,443      -17.8      n/a      n/a        95,628    n/a
-5_route.0410fc7e027a988f        route        -55.0 GR   -553.8 GR   -2.4 GR    0        0 router   n/a       n/a
-5_eco with new cells (stopped)  ECO          n/a        n/a         n/a        0        74 router  n/a       n/a
-5_eco.711d456d276da887          ECO          -8.9 X     -8.9 X      +5.0 X     0        0 router   94,169    11,946
-sign-off of 6_final.2d5c5a8     GDS          -8.9       n/a         +5.0 FF    0        0          94,169    11,946
-3_place.3e9ca048e6f2266d        placement    -4.1       -6.3        not run    n/a      n/a        84,892    11,061
-4_cts.61d7ab118ff4caec          clock tree   -10.2      -20.2       -5.7       n/a      n/a        95,420    n/a
-4_cts wires to 60 um (trial)    clock tree   -0.8       -1.0        +1.0       n/a      n/a        95,253    n/a
-4_cts.85fa45eaaf64c58b          clock tree   -0.8       -1.0        +1.0       n/a      n/a        95,253    n/a
-5_route.62ea2ef5f20aef1c        route        +7.8 GR    0 GR        +14.6 GR   0        0 router   n/a       n/a
-5_eco.4314759e8bde6107          ECO          +5.1 X     0 X         -5.5 X     0        0 router   92,198    11,801
-5_eco.880581d5daa15919          ECO          +5.1 X     0 X         +2.3 X     0        0 router   92,198    11,801
-sign-off of 6_final.6d1d013     GDS          stopped    n/a         stopped    n/a      n/a        92,198    11,801
-sign-off of 6_final.6d1d013     GDS          +5.1       n/a         +1.1 SS    0        0          92,198    11,801
-5_eco trims (trial)             ECO          +2.8 X     0 X         +5.0 X     0        n/a        94,169    n/a
-clean run of 4844241 (stopped)  det. route   stopped    stopped     stopped    n/a      stopped    n/a       n/a
-7_views.380fb00fa352ca24        views        n/a        n/a         n/a        n/a      n/a        92,198    11,801
-release run of 046d1b6          GDS, views   +5.1       n/a         +1.1 SS    0        0          92,198    11,801
-mutants at patience 10          mutants      stopped    n/a         n/a        n/a      n/a        n/a       n/a
-release run of fc3d6d9          GDS, views   +5.1       n/a         +1.1 SS    0        0          92,198    11,801
-==============================  ===========  =========  ==========  =========  =======  =========  ========  ========
+==============================  ===========  =========  ==========  =========  =======  =========  ========  ========  ====
+Run                             Stage        WNS (ps)   TNS (ps)    Hold       Overfl.  DRC        Cells     Area um2  Note
+==============================  ===========  =========  ==========  =========  =======  =========  ========  ========  ====
+1_synth.8764ad9a58f022fa        synthesis    void       void        n/a        n/a      n/a        67,153    8,930     1
+3_place.f5e526f26b8d1f7c        placement    void       void        not run    n/a      n/a        73,229    10,408    1
+3_place.0d91e7199b362a50        placement    void       void        not run    n/a      n/a        73,434    10,418    1
+3_place.3c80da7adda80f9a        placement    -7.6       -7.6        not run    n/a      n/a        84,552    11,030    2
+4_cts.d3c5bf99b3d49eef          clock tree   -24.0      -78.3       -14.5 FF   n/a      n/a        93,385    n/a       2
+5_route.bc55f5bf3f747485        det. route   stopped    stopped     +9.2       0        stopped    n/a       n/a       2
+3_place.060314cf93b90c10        placement    +0.8       0           not run    n/a      n/a        84,678    11,034    3
+4_cts.2d489ac737175806          clock tree   -21.2      -352.8      +0.4       n/a      n/a        93,549    n/a       3
+5_route.19c2257cf08cbb28        route        -35.7 GR   -118.4 GR   +9.4 GR    0        0 router   89,288    11,633    3
+sign-off of 5_route.19c2257     GDS          -17.6      n/a         -2.2 FF    0        88         89,288    11,633    3
+3_place.e419f8873bd2277d        placement    +0.8       0           not run    n/a      n/a        84,678    11,034    4
+3_place.cc651589042c6862        placement    +3.9       0           not run    n/a      n/a        84,843    11,051    5
+4_cts.559aa80428b24747          clock tree   -13.2      -73.3       -3.6       n/a      n/a        95,886    n/a       5
+5_route.d60a67dc7f3f92b2        route        -27.9 GR   -81.0 GR    -1.5 GR    0        0 router   n/a       n/a       5
+5_eco.8c84d02c7bd51742          ECO          -3.5 X     -3.5 X      -6.4 X FF  0        lost       93,022    11,844    5
+5_eco.51760c919d2f4290          ECO          -3.5 X     -3.5 X      -6.4 X FF  0        0 router   93,022    11,844    5
+sign-off of 6_final.cd07a3b     GDS          -3.3       n/a         -6.4 FF    0        0          93,022    11,844    5
+3_place.dcfa71f74099543d        placement    +3.9       0           not run    0 GR     0 grid     84,843    11,051    6
+7_views.923b3b44feb63a07        views        n/a        n/a         n/a        n/a      n/a        93,022    11,844    7
+5_eco incremental (stopped)     ECO          +3.2 S     0 S         +5.2 S     0        stopped    93,071    n/a       8
+3_place.f16a9c5be716d7c9        placement    +2.2       0           not run    n/a      n/a        84,928    11,064    9
+4_cts.d065bff6188b21b3          clock tree   -135.6 f   -3,337 f    -3.2       n/a      stopped    96,158    n/a       9
+4_cts.2c2bfe20f2f1c38c          clock tree   EST-0104   stopped     n/a        n/a      stopped    n/a       n/a       9
+4_cts.9fe72ea74e821d90          clock tree   -25.6      -1,443      -17.8      n/a      n/a        95,628    n/a       9
+5_route.0410fc7e027a988f        route        -55.0 GR   -553.8 GR   -2.4 GR    0        0 router   n/a       n/a       9
+5_eco with new cells (stopped)  ECO          n/a        n/a         n/a        0        74 router  n/a       n/a       9
+5_eco.711d456d276da887          ECO          -8.9 X     -8.9 X      +5.0 X     0        0 router   94,169    11,946    9
+sign-off of 6_final.2d5c5a8     GDS          -8.9       n/a         +5.0 FF    0        0          94,169    11,946    9
+3_place.3e9ca048e6f2266d        placement    -4.1       -6.3        not run    n/a      n/a        84,892    11,061    10
+4_cts.61d7ab118ff4caec          clock tree   -10.2      -20.2       -5.7       n/a      n/a        95,420    n/a       10
+4_cts wires to 60 um (trial)    clock tree   -0.8       -1.0        +1.0       n/a      n/a        95,253    n/a       10
+4_cts.85fa45eaaf64c58b          clock tree   -0.8       -1.0        +1.0       n/a      n/a        95,253    n/a       11
+5_route.62ea2ef5f20aef1c        route        +7.8 GR    0 GR        +14.6 GR   0        0 router   n/a       n/a       11
+5_eco.4314759e8bde6107          ECO          +5.1 X     0 X         -5.5 X     0        0 router   92,198    11,801    11
+5_eco.880581d5daa15919          ECO          +5.1 X     0 X         +2.3 X     0        0 router   92,198    11,801    11
+sign-off of 6_final.6d1d013     GDS          stopped    n/a         stopped    n/a      n/a        92,198    11,801    11
+sign-off of 6_final.6d1d013     GDS          +5.1       n/a         +1.1 SS    0        0          92,198    11,801    11
+5_eco trims (trial)             ECO          +2.8 X     0 X         +5.0 X     0        n/a        94,169    n/a       10
+clean run of 4844241 (stopped)  det. route   stopped    stopped     stopped    n/a      stopped    n/a       n/a       12
+7_views.380fb00fa352ca24        views        n/a        n/a         n/a        n/a      n/a        92,198    11,801    12
+release run of 046d1b6          GDS, views   +5.1       n/a         +1.1 SS    0        0          92,198    11,801    13
+mutants at patience 10          mutants      stopped    n/a         n/a        n/a      n/a        n/a       n/a       13
+release run of fc3d6d9          GDS, views   +5.1       n/a         +1.1 SS    0        0          92,198    11,801    13
+==============================  ===========  =========  ==========  =========  =======  =========  ========  ========  ====
 
-Runs marked void were made from a netlist in which synthesis had dropped
-every inversion (``synth_no_inverters.rst``). The clock-tree and routing
-figures are from the flow's own sessions on estimated or global-route
-(GR) parasitics, worst over both corners unless a corner is named. The
-last four rows are the run of the frozen RTL (commit ``67357a8``) to
-GDS, and the last row is the complete sign-off run on it, with
-extracted parasitics (``full_19c2257.rst``). The sign-off figures are
-also in ``signoff.csv``, written by ``signoff run --record``. The
-final row is the placement after synthesis was changed to keep the bus
-ports, which gate simulation, power and IR drop need; its timing,
-chains and floorplan check equal those of the run above it.
+The clock-tree and routing figures are from the flow's own sessions on
+estimated or global-route (GR) parasitics, worst over both corners
+unless a corner is named. X marks the ECO stage's own extraction of the
+routed wires, S the ECO session's timing before the new wires were
+drawn, and f func timing at SS from the stage's own report. The sign-off
+figures are also in ``signoff.csv``, written by ``signoff run
+--record``. Each row's note number refers to the notes below.
 
-The last seven rows are the run with port buffers, the balanced and
-padded clock tree and the ECO stage (``full_a37c9c3.rst``). X marks the
-ECO stage's own extraction of the routed wires. The first ECO stage
-(``5_eco.8c84d02c7bd51742``) extracted and wrote its database in one
-session, which dropped the router's patch wires; sign-off of that
-database failed routing, drc and lvs, and the stage was rebuilt with the
-extraction in a session of its own. The last row is the complete
-sign-off run on the rebuilt database, whose figures are also in
-``signoff.csv``.
-
-The last row is the placement with the power grid sized for the static
-drop limit (``grid_ir.rst``). Its overflow is from a global route of
-the placed database, and its DRC figure is sign-off's drc check of the
-floorplan database, which holds the grid, the macros and the taps.
-
-The rows from ``3_place.f16a9c5be716d7c9`` on are the run of the changed
-RTL (``full_998ae3b.rst``). f marks func timing at SS from the stage's
-own report. The first two tree stages failed and were rebuilt, and the
-ECO stage with new cells was stopped in its router; the last rows are
-the stages that the sign-off run read.
-
-The rows from ``3_place.3e9ca048e6f2266d`` on follow the fixed outline
-(commit ``e22b5c7``). Its tree stage was routed only in part before the
-tree with clock wires split at 60 um replaced it; that tree and the ECO
-trims were first tried by hand, the ECO on the routed database
-``5_route.0410fc7e027a988f`` (``clock_branches.rst``). The rows from
-``4_cts.85fa45eaaf64c58b`` on are the full run at the fixed outline
-(``full_ac7f3e5.rst``); its first ECO stage left hold misses, and the
-second, with the hold pass, is the one that sign-off read. The first
-sign-off run of it was stopped once it had failed only on stale pending
-rows, and the second is the complete run.
-
-The clean run of commit ``4844241`` was a ``make signoff`` from an
-empty build folder. It was stopped in detailed routing when the views
-were changed to carry the derates, so that the release run would build
-the new views. ``7_views.380fb00fa352ca24`` is the views stage with the
-derated models, built on ``6_final.6d1d0137946e9774``
-(``views_derated.rst``).
-
-The release run of commit ``046d1b6`` was one ``make signoff
-SIGNOFF_ARGS=--record`` in a fresh checkout with an empty build folder,
-which made every stage again with the same stamps and the same results
-(``release_046d1b6.rst``). The mutants run at patience 10 was a
-``signoff run --only design,bench,mutants`` in a scratch clone, stopped
-once its proof commands showed the same time limit as at patience 3.
-The last row is the same ``make signoff`` in a fresh checkout of the
-release commit ``fc3d6d9`` on another machine, again with the same
-stamps and results (``release_fc3d6d9.rst``).
+1. Made from a netlist in which synthesis had dropped every inversion,
+   so the rows are void (``synth_no_inverters.rst``).
+2. The first run from synthesis towards GDS (``route_bc55f5b.rst``).
+3. The run of the frozen RTL (commit ``67357a8``) to GDS and its
+   complete sign-off run with extracted parasitics
+   (``full_19c2257.rst``).
+4. The placement after synthesis was changed to keep the bus ports,
+   which gate simulation, power and IR drop need. Its timing, chains
+   and floorplan check equal those of the note 3 placement.
+5. The run with port buffers, the balanced and padded clock tree and
+   the ECO stage (``full_a37c9c3.rst``). The first ECO stage
+   (``5_eco.8c84d02c7bd51742``) extracted and wrote its database in one
+   session, which dropped the router's patch wires. Sign-off of that
+   database failed routing, drc and lvs, and the stage was rebuilt with
+   the extraction in a session of its own (``5_eco.51760c919d2f4290``),
+   which the sign-off row read.
+6. The placement with the power grid sized for the static drop limit
+   (``grid_ir.rst``). Its overflow is from a global route of the placed
+   database, and its DRC figure is sign-off's drc check of the
+   floorplan database, which holds the grid, the macros and the taps.
+7. The hand-off models of ``6_final.cd07a3b`` against the flat block
+   (``views_cd07a3b.rst``).
+8. The ECO stage with new cells and rerouting of the touched nets,
+   stopped in the router's first pass (``eco_incremental.rst``).
+9. The run of the changed RTL (``full_998ae3b.rst``). The first two
+   tree stages failed and were rebuilt, and the ECO stage with new
+   cells was stopped in its router. ``5_eco.711d456d276da887`` is the
+   stage that the sign-off row read.
+10. The fixed outline (commit ``e22b5c7``). The tree stage
+    ``4_cts.61d7ab118ff4caec`` was routed only in part before the tree
+    with clock wires split at 60 um replaced it. That tree and the ECO
+    trims were first tried by hand, the ECO on the routed database
+    ``5_route.0410fc7e027a988f`` (``clock_branches.rst``).
+11. The full run at the fixed outline (``full_ac7f3e5.rst``). Its first
+    ECO stage left hold misses, and the second, with the hold pass, is
+    the one that sign-off read. The first sign-off run was stopped once
+    it had failed only on stale pending rows, and the second is the
+    complete run.
+12. The clean run of commit ``4844241``, a ``make signoff`` from an
+    empty build folder, was stopped in detailed routing when the views
+    were changed to carry the derates, so that the release run would
+    build the new views. ``7_views.380fb00fa352ca24`` is the views
+    stage with the derated models, built on ``6_final.6d1d0137946e9774``
+    (``views_derated.rst``).
+13. The release run of commit ``046d1b6`` was one ``make signoff
+    SIGNOFF_ARGS=--record`` in a fresh checkout with an empty build
+    folder, which made every stage again with the same stamps and the
+    same results (``release_046d1b6.rst``). The mutants run at patience
+    10 was a ``signoff run --only design,bench,mutants`` in a scratch
+    clone, stopped once its proof commands showed the same time limit
+    as at patience 3. The release run of commit ``fc3d6d9`` is the same
+    ``make signoff`` in a fresh checkout of the release commit on
+    another machine, again with the same stamps and results
+    (``release_fc3d6d9.rst``).
 
 2. Records
 ==========
