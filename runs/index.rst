@@ -159,6 +159,9 @@ The runs that decided something have a record of their own:
 * ``release_fc3d6d9.rst``: the same run at the release commit, the
   mutant proofs' time limit, and the models in test modes against the
   flat block.
+* ``power_fc3d6d9.rst``: where the standard-cell power of release 1.1
+  goes, by clock branch, unit and register group, from sign-off's own
+  workload activity.
 * ``eco_incremental.rst``: the ECO stage with new cells and rerouting
   of the touched nets, stopped in the router's first pass. S marks the
   ECO session's timing before the new wires were drawn.
