@@ -13,8 +13,6 @@ import sys
 TOLERANCE_MW = 0.1
 OUTPUT_PINS = {"Y", "Q", "QN", "GCLK", "H", "L", "rd_out"}
 INPUT_PINS = re.compile(r"^([ABC]\d?|D|E|CLK|SE|SI|ENA|RESETN|SETN|addr_in|wd_in|ce_in|we_in|clk)$")
-CLOCK_GATES = ("converter.datapath_gate.gate", "decoder.decode_gate.gate", "decoder.front_gate.gate",
-               "output_unit.send_gate.gate", "output_unit.unload_gate.gate")
 FANOUT_BANDS = ((1, 4), (5, 16), (17, 64), (65, 256), (257, 10 ** 9))
 
 
@@ -162,7 +160,7 @@ def input_nets(instances, name):
 
 
 # Every cell that the clock passes, from the port down to the register and SRAM clock pins.
-def clock_network(instances, loads):
+def clock_network(instances, loads, gates):
     branch = {}
     sinks = {}
     queue = [("clk", "root")]
@@ -176,7 +174,7 @@ def clock_network(instances, loads):
                 continue
             if name in branch:
                 continue
-            below = name if name in CLOCK_GATES else above
+            below = re.sub(r"lanes\[\d+\]", "lanes[*]", name) if name in gates else above
             branch[name] = below
             for out in output_nets(instances, name):
                 queue.append((out, below))
@@ -273,10 +271,13 @@ def main():
     figures = json.load(open(os.path.join(args.signoff_dir, "report.json")))["figures"]
     instances = read_netlist(args.netlist)
     driver, loads = connect(instances)
-    branch, clock_sinks = clock_network(instances, loads)
+    gates = {name for name, (cell, _) in instances.items() if cell.startswith("ICG")}
+    if not gates:
+        fail("no clock gates in the netlist")
+    branch, clock_sinks = clock_network(instances, loads, gates)
     unit = assign_units(instances, driver, loads, clock_sinks)
     clock_rate = activity["clk"]
-    absent = [gate for gate in CLOCK_GATES if gate not in branch]
+    absent = sorted(gate for gate in gates if gate not in branch)
     if absent:
         fail(f"clock gates not on the clock network: {', '.join(absent)}")
 
@@ -336,9 +337,9 @@ def main():
     pad_power = collections.Counter()
     flop_power = collections.Counter()
     for name, above in branch.items():
-        label = name if name in CLOCK_GATES else above
+        label = re.sub(r"lanes\[\d+\]", "lanes[*]", name) if name in gates else above
         kind = kind_of(name) or "other"
-        counts[label]["pads" if kind == "clkpad" else "gates" if name in CLOCK_GATES else "buffers"] += 1
+        counts[label]["pads" if kind == "clkpad" else "gates" if name in gates else "buffers"] += 1
         branch_power[label] += power[name][1]
         if kind == "clkpad":
             pad_power[label] += power[name][1]
