@@ -220,3 +220,26 @@ each one.
        has been released. The conditions are otherwise unchanged.
      - ``tie`` with ``+verilator+rand+reset+2``, seeds 6 to 40: no
        failure; every bench run
+   * - R18
+     - In the sign-off power check of the release run of ``fc3d6d9``,
+       the lanes' row-state registers (shadow, current and derived sets
+       in each check lane, check_state_data and the group copy in each
+       message generator, 3,240 flops) are clocked on every decode cycle
+       and draw 3.0 mW, while their bits change on about 1% of cycles
+       (``runs/power_fc3d6d9.rst``).
+     - Medium
+     - Each set has a clock gate of its own on core_clk, through the
+       clock_gate wrapper with scan_en as its test enable, which also
+       takes the front or decode enable where the set's condition can
+       hold while that gate is shut, and the enable multiplexers are
+       gone (specification 7). A first form nested the gates behind the
+       front and decode gates, and its tree put those registers about
+       100 ps late. Readings of both forms against the specification
+       found no fault in function. They changed the documents in three
+       points: the smaller netlist fills 51.96% of the fixed outline
+       (specification 9), the rule that every gate is forced on in
+       reset now names the gates in front of control registers, and the
+       derived set is stated to hold the same values, not to load on
+       the same edges.
+     - Every bench run, bit-exact with unchanged cycle counts; four-state
+       reset check; sign-off power check

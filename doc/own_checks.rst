@@ -19,7 +19,7 @@ check-reset-xprop      reset_xprop.py       1_synth.v                   no unkno
 check-slvt-share       slvt_share.tcl       6_final.odb                 32% of cells
 check-clock-skew       clock_skew.tcl       6_final.odb                 80 ps, slow and fast
 check-idle-power       idle_power.py        6_final.odb                 15% of decode power
-check-floorplan-shape  floorplan_shape.tcl  2_floorplan.odb             52.5 to 53.5%, 2:1
+check-floorplan-shape  floorplan_shape.tcl  2_floorplan.odb             at most 53.5%, 2:1
 check-cell-count       cell_count.tcl       3_place.odb                 planned size +/-50%
 =====================  ===================  ==========================  =====================
 
@@ -152,12 +152,14 @@ netlist of 73,000 cells took about 4 minutes that way and 35 minutes at
 
 Utilization at the floorplan is standard-cell area, taps aside, plus
 macro area over core area. The outline was fixed at RTL freeze at 53% of
-the frozen netlist, and the core is now sized from it, so utilization
-follows the netlist inside the outline. It is held to 53% at the
-target's own precision, 52.5 to 53.5%. The window was 52.0 to 53.0%
-while the core was sized from each netlist and rounded up, and the
-changed RTL gives 53.04% at the fixed outline. The core's width over
-its height must be 2.0 within 1%.
+the frozen netlist (53.04%), and the core is sized from it, so
+utilization follows the netlist inside the outline. Release 1.2 keeps
+that outline for the controller's floorplan, and its smaller netlist
+fills 51.96% of it. The check therefore holds utilization to at most
+53.5%, the target's own precision, and reports the figure. The window
+was 52.5 to 53.5% for release 1.1, and 52.0 to 53.0% while the core was
+sized from each netlist and rounded up. The
+core's width over its height must be 2.0 within 1%.
 
 The placed cell count leaves out tap, fill and decap cells and macros,
 and every counted cell must be placed. The planned size is taken from a

@@ -474,9 +474,35 @@ pipeline.
 Every register is in the ``core_clk`` domain. rst_n is asserted
 asynchronously and released through reset_sync. Control registers take
 a synchronous reset from a pipelined, replicated reset tree. Datapath
-registers have none. While the tree is asserted, every clock-gate
-enable is forced on and every SRAM enable is held low. In test_mode,
-reset_sync is bypassed so that the reset is controlled from rst_n.
+registers have none. While the tree is asserted, every clock gate in
+front of a control register is forced on and every SRAM enable is held
+low. In test_mode, reset_sync is bypassed so that the reset is
+controlled from rst_n.
+
+Each check lane and message generator also gates its row-state
+registers, which load once a row group (design-review finding R18).
+These gates front datapath registers only, so the reset does not force
+them on. Each takes ``core_clk``, so that every register sits one gate
+deep as the rest of the lane does. Where a set's load condition can
+hold while the front or decode gate is shut, its gate also takes that
+gate's enable, so the set loads on exactly the edges where it did
+before. The derived set follows the shadow row two edges later, so its
+gate opens only for the two front edges after each shadow load or
+clear. On the other front edges the derived set would only load the
+value it holds, so its values are the same as before. The gates are
+listed in the following table.
+
+===================  ======================================  =============================================
+Gate                 Opens on                                Registers
+===================  ======================================  =============================================
+shadow_row_gate      front enable and shadow_load            shadow_row (108)
+shadow_derived_gate  front enable, and a shadow load or a    shadow_column, shadow_flags,
+                     clear 1 or 2 front edges before         shadow_first_message (154)
+current_gate         front enable and edge 0 of a group at   current_row, current_column,
+                     S0                                      current_flags (227)
+state_gate           row_done                                check_state_data (108)
+group_gate           decode enable and copy_pending          group_row, group_column (213)
+===================  ======================================  =============================================
 
 8. Size
 =======
@@ -494,12 +520,19 @@ the inverters on flop outputs, because every ASAP7 scan flop has only
 a QN output. An earlier count of 67,153 cells came from a netlist in
 which synthesis had dropped every inversion, and is void
 (``runs/synth_no_inverters.rst``). The per-unit counts are recorded
-in ``runs/first_synthesis.rst``.
+in ``runs/first_synthesis.rst``. Release 1.1 synthesized to 79,573
+cells and 9,670 um2, and release 1.2, whose row-state gates replace the
+enable multiplexers, to 74,889 cells and 9,240 um2.
 
 9. Floorplan
 ============
 
 The core is sized at 53% utilization, standard-cell plus macro area
 over core area at the floorplan, with a 2:1 aspect and the long side
-east-west. The macro area is 11,198 um2. Section 8 of the plan is
+east-west. The macro area is 11,198 um2. The outline was fixed at RTL
+freeze for the netlist of release 1.1 (53.04%) and is kept for every
+later netlist, so that the controller's floorplan takes each release
+unchanged. The netlist of release 1.2 is smaller by the enable
+multiplexers that its row-state gates replace (section 7), and fills
+51.96% of the outline. Section 8 of the plan is
 completed from the first synthesis (see ``doc/floorplan.rst``).

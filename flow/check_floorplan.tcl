@@ -28,9 +28,10 @@ foreach file [list $floorplan_db $placed_db flow/place.tcl flow/pdn.tcl] {
 }
 
 # ============================================================== utilization at the floorplan
-# Standard cells (taps left out) plus macros over the core. The outline is
-# fixed, so utilization follows the netlist and is held to 53% at the
-# target's own precision, 52.5 to 53.5%.
+# Standard cells (taps left out) plus macros over the core. The outline was
+# sized at RTL freeze for 53% of the frozen netlist (53.04%) and is kept
+# for every later netlist, so a smaller netlist fills less of it. It may
+# never fill more than the target's own precision allows, 53.5%.
 set floorplan [odb::dbDatabase_create]
 odb::read_db $floorplan $floorplan_db
 set block [[$floorplan getChip] getBlock]
@@ -45,8 +46,8 @@ foreach inst [$block getInsts] {
 }
 set core [$block getCoreArea]
 set utilization [expr {100.0 * $area / ([microns [$core dx]] * [microns [$core dy]])}]
-if {$utilization < 52.5 || $utilization > 53.5} {
-    miss [format "floorplan utilization %.2f%%, expected 52.5 to 53.5%%" $utilization]
+if {$utilization > 53.5} {
+    miss [format "floorplan utilization %.2f%%, expected at most 53.5%%" $utilization]
 } else {
     pass [format "floorplan utilization %.2f%%" $utilization]
 }

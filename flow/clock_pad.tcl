@@ -141,3 +141,98 @@ proc pad_clock_tree {} {
         [llength [concat {*}[dict values $::pad_mixed_sinks]]]]
     close $report
 }
+
+# ============================================================== common pads
+# The pad rounds look at one leaf at a time, so a branch that is early as a
+# whole gets a pad at each of its leaves (release 1.1: 1,273 pads, 96% of
+# the front_gate sinks padded, runs/power_fc3d6d9.rst). Where every load
+# of a clock net is a pad, one pad ahead of the net's driver replaces
+# them. Each pad drives one buffer input before and after, so every path
+# from the port keeps its count of pads. Passes repeat up the tree.
+proc pad_driven {inst} {
+    global pad_cell
+    return [expr {[string match clkpad_* [$inst getName]] && [[$inst getMaster] getName] eq $pad_cell}]
+}
+
+# The loads of a clock net if they are all pads, else nothing.
+proc pad_loads {net} {
+    global pad_cell
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            continue
+        }
+        set inst [$iterm getInst]
+        if {![pad_driven $inst] || [[$iterm getMTerm] getName] ne "A"} {
+            return {}
+        }
+        lappend loads $inst
+    }
+    return $loads
+}
+
+proc hoist_pads {} {
+    global pad_cell reports
+    set block   [ord::get_db_block]
+    set master  [[ord::get_db] findMaster $pad_cell]
+    set removed 0
+    set added   0
+    set index   0
+    while {1} {
+        set candidates {}
+        foreach net [$block getNets] {
+            if {[$net getSigType] eq "CLOCK" && [llength [pad_loads $net]] > 1} {
+                lappend candidates [$net getName]
+            }
+        }
+        set hoisted 0
+        foreach name $candidates {
+            # Earlier hoists in this pass can change the net, so it is read again.
+            set net [$block findNet $name]
+            if {$net eq "NULL"} {
+                continue
+            }
+            set driver [net_driver $net]
+            if {$driver eq "NULL" || ![regexp {^(BUF|ICG)} [[$driver getMaster] getName]]} {
+                continue
+            }
+            set loads [pad_loads $net]
+            if {[llength $loads] < 2} {
+                continue
+            }
+            foreach pad $loads {
+                set padnet [[$pad findITerm Y] getNet]
+                foreach iterm [$padnet getITerms] {
+                    if {[$iterm getInst] ne $pad} {
+                        $iterm disconnect
+                        $iterm connect $net
+                    }
+                }
+                odb::dbInst_destroy $pad
+                odb::dbNet_destroy $padnet
+                incr removed
+            }
+            set input  [$driver findITerm [expr {[string match ICG* [[$driver getMaster] getName]] ? "CLK" : "A"}]]
+            set above  [$input getNet]
+            set pad    [odb::dbInst_create $block $master "clkpad_common_$index"]
+            set padnet [odb::dbNet_create $block "clkpad_common_net_$index"]
+            $padnet setSigType CLOCK
+            [$pad findITerm A] connect $above
+            [$pad findITerm Y] connect $padnet
+            $input disconnect
+            $input connect $padnet
+            $pad setLocation {*}[$driver getLocation]
+            $pad setPlacementStatus PLACED
+            incr index
+            incr added
+            incr hoisted
+        }
+        if {!$hoisted} {
+            break
+        }
+    }
+    set report [open $reports/4_cts_pad.txt a]
+    puts $report [format "%-36s %10d" "leaf pads replaced by common pads" $removed]
+    puts $report [format "%-36s %10d" "common pads" $added]
+    close $report
+}

@@ -73,10 +73,12 @@ balance_clock_tree registers_with_srams 0
 attach_srams final
 
 # ============================================================== early leaves
-# Leaf buffers whose sinks arrive early get pad buffers ahead of them
+# Leaf buffers whose sinks arrive early get pad buffers ahead of them, and
+# pads that every load of a net carries become one pad ahead of its driver
 # (flow/clock_pad.tcl).
 source flow/clock_pad.tcl
 pad_clock_tree
+hoist_pads
 
 # ============================================================== late branches
 # After the pads, the input_stream registers on the west edge were the
@@ -104,7 +106,9 @@ if {[llength $hold_cells]} {
     unset_dont_use $hold_cells
 }
 set insts_before_hold [llength [$block getInsts]]
-repair_timing -hold -hold_margin 10 -max_utilization 75 -max_buffer_percent 30
+# The margin leaves room for the 6 ps that the controller's flat timing
+# reads worse inside the block than the block alone.
+repair_timing -hold -hold_margin 15 -max_utilization 75 -max_buffer_percent 30
 set hold_buffers [expr {[llength [$block getInsts]] - $insts_before_hold}]
 
 # ============================================================== detailed placement

@@ -45,16 +45,18 @@ global_route -end_incremental -congestion_report_file $reports/5_route_congestio
 estimate_parasitics -global_routing
 # Margins for the detailed wires: in the first full run hold fell from
 # 9.4 ps at global route to -2.2 ps at sign-off, and sign-off found setup
-# misses of up to 17.6 ps.
+# misses of up to 17.6 ps. Release 1.1 ended 13 ps under its 15 ps hold
+# margin at SRAM inputs at FF, and release 1.2 keeps 6 ps over the hold
+# uncertainty for the controller's flat timing, so the margin is 20 ps.
 repair_timing -setup -setup_margin 10 -skip_last_gasp -max_utilization 75
-repair_timing -hold -hold_margin 15 -max_utilization 75 -max_buffer_percent 30
+repair_timing -hold -hold_margin 20 -max_utilization 75 -max_buffer_percent 30
 
 # Hold repair strings weak HB cells onto long nets after the slew repair
 # above, and the last full run found 15 pins over the slew limit at SS on
 # them. Slew is repaired again, and the few hold misses that its new
 # buffers open are mended in a second, short hold pass.
 repair_design -slew_margin 20 -cap_margin 20
-repair_timing -hold -hold_margin 15 -max_utilization 75 -max_buffer_percent 5
+repair_timing -hold -hold_margin 20 -max_utilization 75 -max_buffer_percent 5
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/5_route_congestion_repair_timing.rpt

@@ -6,7 +6,10 @@ module check_lane
   import alcester_pkg::*;
 (
   input  logic         clk,
+  input  logic         core_clk,
+  input  logic         front_open,
   input  logic         rst,
+  input  logic         test_enable,
   input  logic         advance,
 
   input  logic         s0_valid,
@@ -43,22 +46,63 @@ module check_lane
   logic [107:0] current_row;
   logic [104:0] current_column;
   logic [13:0]  current_flags;
+  logic [1:0]   shadow_recent;
+  logic         shadow_row_clk;
+  logic         shadow_derived_clk;
+  logic         current_clk;
+
+  // Row state gates
+  // The row sets load once a row group, so each set has a gate of its own.
+  // Each gate takes the core clock and the front gate's enable with its
+  // own, so that its registers sit one gate deep as the rest of the lane
+  // does, and clock exactly on the front clock's edges where they load.
+  // The derived set settles two edges after its shadow row loads, and a
+  // clear opens its gate for the two edges after it as well, so that after
+  // any clear the derived set again follows the shadow row.
+  clock_gate shadow_row_gate (
+    .clk         (core_clk),
+    .enable      (front_open && shadow_load),
+    .test_enable (test_enable),
+    .gated_clk   (shadow_row_clk)
+  );
+
+  clock_gate shadow_derived_gate (
+    .clk         (core_clk),
+    .enable      (front_open && shadow_recent != 2'b00),
+    .test_enable (test_enable),
+    .gated_clk   (shadow_derived_clk)
+  );
+
+  clock_gate current_gate (
+    .clk         (core_clk),
+    .enable      (front_open && s0_valid && s0_group_first),
+    .test_enable (test_enable),
+    .gated_clk   (current_clk)
+  );
 
   always_ff @(posedge clk) begin
-    if (shadow_load) begin
-      shadow_row <= shadow_state;
+    if (rst) begin
+      shadow_recent <= 2'b11;
     end
+    else begin
+      shadow_recent <= {shadow_recent[0], shadow_load};
+    end
+  end
+
+  always_ff @(posedge shadow_row_clk) begin
+    shadow_row <= shadow_state;
+  end
+
+  always_ff @(posedge shadow_derived_clk) begin
     shadow_column        <= two_deviation_column(shadow_row);
     shadow_flags         <= column_flags(shadow_row, shadow_column);
     shadow_first_message <= check_message(shadow_row, shadow_column, 5'd0);
   end
 
-  always_ff @(posedge clk) begin
-    if (s0_valid && s0_group_first) begin
-      current_row    <= shadow_row;
-      current_column <= shadow_column;
-      current_flags  <= shadow_flags;
-    end
+  always_ff @(posedge current_clk) begin
+    current_row    <= shadow_row;
+    current_column <= shadow_column;
+    current_flags  <= shadow_flags;
   end
 
   // ==========================================================================

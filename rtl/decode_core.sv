@@ -41,19 +41,24 @@ module decode_core
   logic       stall;
   logic       freeze_gate;
   logic [3:0] freeze_lane;
+  logic       front_open;
+  logic       decode_open;
   logic       front_clk;
   logic       decode_clk;
 
+  assign front_open  = clear || (decode_enable && !freeze_gate);
+  assign decode_open = clear || decode_enable;
+
   clock_gate front_gate (
     .clk         (clk),
-    .enable      (clear || (decode_enable && !freeze_gate)),
+    .enable      (front_open),
     .test_enable (test_enable),
     .gated_clk   (front_clk)
   );
 
   clock_gate decode_gate (
     .clk         (clk),
-    .enable      (clear || decode_enable),
+    .enable      (decode_open),
     .test_enable (test_enable),
     .gated_clk   (decode_clk)
   );
@@ -210,7 +215,10 @@ module decode_core
 
     check_lane check (
       .clk                (front_clk),
+      .core_clk           (clk),
+      .front_open         (front_open),
       .rst                (clear),
+      .test_enable        (test_enable),
       .advance            (advance[lane]),
       .s0_valid           (capture_loaded),
       .s0_symbol          (capture_lanes[57 * lane +: 57]),
@@ -231,7 +239,10 @@ module decode_core
 
     message_generator generator (
       .clk              (decode_clk),
+      .core_clk         (clk),
+      .decode_open      (decode_open),
       .rst              (clear),
+      .test_enable      (test_enable),
       .row_done         (row_done[lane]),
       .row_state        (row_state[108 * lane +: 108]),
       .check_state_data (check_state_data[108 * lane +: 108]),

@@ -6,7 +6,10 @@ module message_generator
   import alcester_pkg::*;
 (
   input  logic         clk,
+  input  logic         core_clk,
+  input  logic         decode_open,
   input  logic         rst,
+  input  logic         test_enable,
 
   input  logic         row_done,
   input  logic [107:0] row_state,
@@ -32,11 +35,32 @@ module message_generator
   logic         copy_pending;
   logic [107:0] group_row;
   logic [104:0] group_column;
+  logic         state_clk;
+  logic         group_clk;
 
-  always_ff @(posedge clk) begin
-    if (row_done) begin
-      check_state_data <= row_state;
-    end
+  // Row state gates
+  // Both sets load once a row group, so each has a gate of its own. Each
+  // gate takes the core clock, so that its registers sit one gate deep as
+  // the rest of the generator does. row_done is never set while the decode
+  // gate is closed. copy_pending can stay set across an early stop, so its
+  // gate also takes the decode gate's enable, to keep the copy shut while
+  // the slot idles.
+  clock_gate state_gate (
+    .clk         (core_clk),
+    .enable      (row_done),
+    .test_enable (test_enable),
+    .gated_clk   (state_clk)
+  );
+
+  clock_gate group_gate (
+    .clk         (core_clk),
+    .enable      (decode_open && copy_pending),
+    .test_enable (test_enable),
+    .gated_clk   (group_clk)
+  );
+
+  always_ff @(posedge state_clk) begin
+    check_state_data <= row_state;
   end
 
   always_ff @(posedge clk) begin
@@ -48,11 +72,9 @@ module message_generator
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (copy_pending) begin
-      group_row    <= check_state_data;
-      group_column <= two_deviation_column(check_state_data);
-    end
+  always_ff @(posedge group_clk) begin
+    group_row    <= check_state_data;
+    group_column <= two_deviation_column(check_state_data);
   end
 
   // ==========================================================================

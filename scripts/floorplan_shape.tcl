@@ -4,9 +4,9 @@
 
 set floorplan_db [expr {[info exists ::env(FLOORPLAN_DB)] ? $::env(FLOORPLAN_DB) : "build/alcester_ldpc/2_floorplan.odb"}]
 
-# The outline is fixed, so utilization follows the netlist inside it and
-# is held to 53% at the target's own precision.
-set utilization_low   52.5
+# The outline was sized at RTL freeze for 53% of the frozen netlist and is
+# kept, so a later netlist may fill less of it but never more than the
+# target's own precision allows.
 set utilization_high  53.5
 set aspect_target     2.0
 set aspect_tolerance  0.01
@@ -70,8 +70,8 @@ proc result {item ok text} {
 
 puts [format "     %-16s %d cells %.1f um2, %d macros %.1f um2, core %.3f x %.3f um" \
     areas $cells $cell_area $macros $macro_area $core_width $core_height]
-result utilization [expr {$utilization >= $utilization_low && $utilization <= $utilization_high}] \
-    [format "%6.2f %%   limit %.1f to %.1f %%" $utilization $utilization_low $utilization_high]
+result utilization [expr {$utilization <= $utilization_high}] \
+    [format "%6.2f %%   limit at most %.1f %%" $utilization $utilization_high]
 result aspect [expr {abs($aspect - $aspect_target) <= $aspect_target * $aspect_tolerance}] \
     [format "%6.3f     limit %.2f within %.0f %%, long side east-west" $aspect $aspect_target [expr {100 * $aspect_tolerance}]]
 
