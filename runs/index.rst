@@ -162,6 +162,9 @@ The runs that decided something have a record of their own:
 * ``power_fc3d6d9.rst``: where the standard-cell power of release 1.1
   goes, by clock branch, unit and register group, from sign-off's own
   workload activity.
+* ``hold_margin_fc3d6d9.rst``: the thin hold paths of release 1.1 by
+  class, where the flow's margins went, and the fixes for 6 ps at
+  sign-off.
 * ``eco_incremental.rst``: the ECO stage with new cells and rerouting
   of the touched nets, stopped in the router's first pass. S marks the
   ECO session's timing before the new wires were drawn.
