@@ -379,13 +379,16 @@ leaves late once routed. Then:
    ungated branch's upper nets, and the SRAMs choose their depths again.
 4. Leaf buffers whose sinks arrive more than 12 ps before the 90th
    percentile of all sinks get BUFx2 pads ahead of them, in up to four
-   rounds (``flow/clock_pad.tcl``).
+   rounds (``flow/clock_pad.tcl``). Where every load of a clock net
+   then carries a pad, one pad ahead of the net's driver replaces them,
+   so that a branch that is early as a whole is delayed once at its
+   root, not at each of its leaves.
 5. The latest branches are made faster by swapping their buffers one
    threshold flavour faster, while that narrows the spread of the
    sinks at SS and FF (``flow/clock_trim.tcl``), so that the
    input_stream registers on the west edge no longer arrive last.
 6. repair_clock_nets' buffers are swapped to RVT; setup repair and hold
-   repair (hold buffers HB1xp67 and HB2xp67, 10 ps margin) run at both
+   repair (hold buffers HB1xp67 and HB2xp67, 15 ps margin) run at both
    corners, and the cells are legalized.
 
 The tree stage ``4_cts.85fa45eaaf64c58b`` gave the figures in the
@@ -394,7 +397,7 @@ following table, at SS on the placement estimate.
 ========================================  ==========================
 Figure                                    Value
 ========================================  ==========================
-Clock wires split at 60 um               15 (26 buffers)
+Clock wires split at 60 um                15 (26 buffers)
 Delay buffers taken out                   1 (18 left)
 Pad buffers                               1,273
 Buffers swapped by the trim               78
@@ -420,7 +423,14 @@ Global routing uses M2 to M7 for signals and M4 to M7 for the clock,
 with M2 keeping half its tracks in reserve and the others a quarter.
 With no overflow, timing is repaired on the global routes at both
 corners, with 10% of slew and capacitance in hand, 10 ps of setup
-margin and 15 ps of hold margin. Since hold repair strings weak HB cells
+margin and 20 ps of hold margin. Sign-off must leave 6 ps of hold
+slack over the 8 ps uncertainty at every mode and corner, because the
+controller's flat timing can read hold inside the block 4 to 6 ps worse
+than the block alone. From global route to the extracted wires, hold
+fell by up to 18.2 ps at an SRAM input and 12.3 ps on an internal path
+in release 1.1 (``runs/hold_margin_fc3d6d9.rst``), so 20 ps leaves that
+goal on internal paths, and the ECO stage mends what remains. Since
+hold repair strings weak HB cells
 onto nets, slew is repaired once more after it with 20% in hand, and a
 short second hold pass follows. The router then draws every wire.
 

@@ -21,18 +21,18 @@ settings and no repair afterwards.
 The tree stage of the flow, ``4_cts.64654c9eba47ac87``, gave the
 following arrivals by branch, after hold repair.
 
-================================  =====  ===========================
-Branch (first gate above)         Sinks  Min / mean / max (ps)
-================================  =====  ===========================
-decoder.decode_gate               3,492  469.0 / 524 / 591.9
-decoder.front_gate                4,558  508.9 / 527 / 546.0
-converter.datapath_gate           1,232  516.2 / 538 / 588.5
-output_unit.unload_gate           1,354  533.3 / 547 / 566.4
-output_unit.send_gate               195  587.2 / 590 / 591.5
-ungated (clk port)                  486  593.5 / 609 / 652.0
-SRAM clock pins                       9  509.9 to 606.6
-All sinks                        11,327  469.0 / 535 / 652.0
-================================  =====  ===========================
+================================  ======  ===========================
+Branch (first gate above)          Sinks  Min / mean / max (ps)
+================================  ======  ===========================
+decoder.decode_gate                3,492  469.0 / 524 / 591.9
+decoder.front_gate                 4,558  508.9 / 527 / 546.0
+converter.datapath_gate            1,232  516.2 / 538 / 588.5
+output_unit.unload_gate            1,354  533.3 / 547 / 566.4
+output_unit.send_gate                195  587.2 / 590 / 591.5
+ungated (clk port)                   486  593.5 / 609 / 652.0
+SRAM clock pins                        9  509.9 to 606.6
+All sinks                         11,327  469.0 / 535 / 652.0
+================================  ======  ===========================
 
 The tree builder balances the five gated trees and the ungated branch
 with strings of delay buffers above each branch. The ungated registers,

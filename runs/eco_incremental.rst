@@ -1,6 +1,6 @@
-=====================================
+======================================
 ECO with New Cells on the Routed Block
-=====================================
+======================================
 
 1. Run
 ======
@@ -112,19 +112,19 @@ The figures before the ECO and the ECO session's own figures, before
 any new wire was drawn, are compared in the following table. The
 figures after routing and extraction do not exist.
 
-==============================  ===================  ===================
-Figure                          Before               ECO session
-==============================  ===================  ===================
-Hold, FF (sign-off)             -6.4 ps, 7 endpoints not measured
-Hold WNS, flow.sdc              -6.4 ps              +5.2 ps
-Setup WNS, flow.sdc             -11.8 ps             +3.2 ps
-Setup, SS (sign-off)            -3.3 ps              not measured
-Slew over 320 ps, SS            15 (worst 423 ps)    not measured
-Slew over 320 ps, FF            11                   not measured
-Slew over 320 ps, TT            6                    not measured
-Nets whose wire changed         0                    not measured
-Router violations               0                    not measured
-==============================  ===================  ===================
+==============================  ====================  ===================
+Figure                          Before                ECO session
+==============================  ====================  ===================
+Hold, FF (sign-off)             -6.4 ps, 7 endpoints  not measured
+Hold WNS, flow.sdc              -6.4 ps               +5.2 ps
+Setup WNS, flow.sdc             -11.8 ps              +3.2 ps
+Setup, SS (sign-off)            -3.3 ps               not measured
+Slew over 320 ps, SS            15 (worst 423 ps)     not measured
+Slew over 320 ps, FF            11                    not measured
+Slew over 320 ps, TT            6                     not measured
+Nets whose wire changed         0                     not measured
+Router violations               0                     not measured
+==============================  ====================  ===================
 
 The before column is from the ECO session of ``5_eco.51760c919d2f4290``
 and the sign-off run of ``6_final.cd07a3b439cfc2a9``. A session on

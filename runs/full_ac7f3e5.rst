@@ -30,18 +30,18 @@ routing come from ``ac7f3e5``, and the ECO stage onwards from
 ``e0f27bd``. Between the two the inputs of those first stages did not
 change. The run's stages are listed in the following table.
 
-=============  =========================  ==================================
-Stage          Stamp                      Made in
-=============  =========================  ==================================
-Synthesis      1_synth.266fbc6632a3894a   first clone (same as the last run)
+=============  ============================  ==================================
+Stage          Stamp                         Made in
+=============  ============================  ==================================
+Synthesis      1_synth.266fbc6632a3894a      first clone (same as the last run)
 Floorplan      2_floorplan.bde0794adf227daa  first clone
-Placement      3_place.3e9ca048e6f2266d   first clone
-Clock tree     4_cts.85fa45eaaf64c58b     first clone
-Route          5_route.62ea2ef5f20aef1c   first clone
-ECO            5_eco.880581d5daa15919     second clone
-Final, GDS     6_final.6d1d0137946e9774   second clone
-Views          7_views.5cc1cae66a9c2dba   second clone
-=============  =========================  ==================================
+Placement      3_place.3e9ca048e6f2266d      first clone
+Clock tree     4_cts.85fa45eaaf64c58b        first clone
+Route          5_route.62ea2ef5f20aef1c      first clone
+ECO            5_eco.880581d5daa15919        second clone
+Final, GDS     6_final.6d1d0137946e9774      second clone
+Views          7_views.5cc1cae66a9c2dba      second clone
+=============  ============================  ==================================
 
 2. Figures
 ==========

@@ -57,6 +57,11 @@ clean run of 4844241 (stopped)  det. route   stopped    stopped     stopped    n
 release run of 046d1b6          GDS, views   +5.1       n/a         +1.1 SS    0        0          92,198    11,801    13
 mutants at patience 10          mutants      stopped    n/a         n/a        n/a      n/a        n/a       n/a       13
 release run of fc3d6d9          GDS, views   +5.1       n/a         +1.1 SS    0        0          92,198    11,801    13
+4_cts (nested gates, stopped)   clock tree   stopped    stopped     stopped    n/a      n/a        n/a       n/a       14
+3_place.8e54e263c537ff8a        placement    -2.7       -3.3        not run    n/a      n/a        79,524    10,582    14
+4_cts.83d42955dd90a4ea          clock tree   -11.6      -107.4      -4.5       n/a      n/a        91,001    n/a       14
+5_route.535a12e1eec81561        route        +1.4 GR    0 GR        +14.9 GR   0        0 router   n/a       n/a       14
+6_final.17b84e26b0edf8cc        final        +5.0       0           +2.0 FF    0        0 router   88,674    11,465    14
 ==============================  ===========  =========  ==========  =========  =======  =========  ========  ========  ====
 
 The clock-tree and routing figures are from the flow's own sessions on
@@ -121,6 +126,13 @@ figures are also in ``signoff.csv``, written by ``signoff run
     ``make signoff`` in a fresh checkout of the release commit on
     another machine, again with the same stamps and results
     (``release_fc3d6d9.rst``).
+14. The run of the row-state clock gates, common clock pads and wider
+    hold margins (commit ``9e5df27``), with the flow's own reports at
+    one corner each. A first tree stage with the new gates nested behind
+    the front and decode gates put those registers about 100 ps late
+    (2,641 pads) and was stopped. ``6_final.17b84e26b0edf8cc`` had no
+    sign-off run yet: its hold at FF (+2.0 ps) is under the 6 ps goal,
+    and its power is not measured.
 
 2. Records
 ==========
@@ -165,6 +177,8 @@ The runs that decided something have a record of their own:
 * ``hold_margin_fc3d6d9.rst``: the thin hold paths of release 1.1 by
   class, where the flow's margins went, and the fixes for 6 ps at
   sign-off.
+* ``eco_insert.rst``: the ECO stage with inserted cells and rerouting,
+  stopped in the router, which visits every tile of the die.
 * ``eco_incremental.rst``: the ECO stage with new cells and rerouting
   of the touched nets, stopped in the router's first pass. S marks the
   ECO session's timing before the new wires were drawn.

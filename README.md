@@ -58,6 +58,15 @@ timing figure through them is an estimate.
 
 ## Status
 
+Release 1.1 (commit `fc3d6d9`) is the release, and every figure in the
+table above is its own. Release 1.2 is in progress: the row-state clock
+gates, common clock pads and wider hold margins of commit `9e5df27` ran
+to `6_final.17b84e26b0edf8cc`, whose flow reports read setup +5.0 ps at
+SS, hold +2.0 ps at FF and skew 61.3 ps at SS, with no sign-off run yet
+(`runs/index.rst`, note 14). Its power, and its hold against the new
+goal of 6 ps, are not measured.
+
+
 The design is not signed off. The sign-off run of the release run ended
 
     SIGNOFF OPEN alcester_ldpc (not signed off): 27 passed; open: mutants
