@@ -21,6 +21,15 @@ set srams [get_lib_cells {*/fakeram_256x128 */fakeram7_64x256 */fakeram_256x64 *
 set_timing_derate -early 0.90 -cell_delay $srams
 set_timing_derate -late  1.10 -cell_delay $srams
 
+# ============================================================== SRAM hold
+# SRAM inputs lost up to 18 ps of hold between global route and the
+# extracted wires in release 1.1, and the SRAM hold time of 50 ps does not
+# shrink at FF, so repair takes them 5 ps further than other endpoints.
+# A pin's uncertainty replaces the clock's, so setup is set again.
+set sram_clock_pins [get_pins -of_objects [get_cells -filter "ref_name =~ fakeram*"] -filter "direction == input && lib_pin_name == clk"]
+set_clock_uncertainty -setup 27 $sram_clock_pins
+set_clock_uncertainty -hold  13 $sram_clock_pins
+
 # ============================================================== ports
 set_load 10 [all_outputs]
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
@@ -45,7 +54,13 @@ set_input_delay  {*}$outside -min 0   [get_ports m_axis_tready]
 # South, test and reset
 set south_in [get_ports {rst_n test_mode scan_en scan_in*}]
 set_input_delay  {*}$outside -max 355 $south_in
-set_input_delay  {*}$outside -min 0   $south_in
+set_input_delay  {*}$outside -min 0   [get_ports {rst_n test_mode scan_en}]
+
+# The scan_in paths run straight to the chain heads and lost 20 ps of hold
+# between global route and the extracted wires in release 1.1, so repair
+# here sees them 15 ps earlier than the sign-off SDCs do. Their setup
+# slack is near 300 ps.
+set_input_delay  {*}$outside -min -15 [get_ports scan_in*]
 set_output_delay {*}$outside -max 445 [get_ports {scan_out*}]
 set_output_delay {*}$outside -min 0   [get_ports {scan_out*}]
 

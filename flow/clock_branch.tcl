@@ -178,13 +178,13 @@ proc trim_late_launches {report_file {rounds 4}} {
     return $swaps
 }
 
-# Paths that miss hold: the launch branch below the buffer shared with
+# Paths under the hold threshold (ps): the launch branch below the buffer shared with
 # the capture register is made one flavour slower, or else the capture
 # branch one flavour faster, nearest buffer first. From an input port only
 # the capture branch can move, and to an output only the launch branch.
 # The skew trim can open such misses, since it makes launch branches
 # earlier.
-proc trim_hold_paths {report_file {rounds 4}} {
+proc trim_hold_paths {report_file {rounds 4} {threshold 0.0}} {
     global trim_port_limit trim_refusal
     set extremes [trim_extremes]
     set ports [dict create]
@@ -198,7 +198,7 @@ proc trim_hold_paths {report_file {rounds 4}} {
     for {set round 1} {$round <= $rounds} {incr round} {
         set swapped_round 0
         set ends {}
-        foreach path [find_timing_paths -path_delay min -group_path_count 50 -endpoint_path_count 1 -slack_max 0] {
+        foreach path [find_timing_paths -path_delay min -group_path_count 50 -endpoint_path_count 1 -slack_max $threshold] {
             lappend ends [list [get_property $path startpoint] [get_property $path endpoint] [get_property $path slack]]
         }
         foreach path_end $ends {
@@ -228,7 +228,7 @@ proc trim_hold_paths {report_file {rounds 4}} {
                 lappend candidates [list $buffer faster]
             }
             set before [expr {min($before, [get_property $end slack_min])}]
-            if {$before >= 0} {
+            if {$before >= $threshold} {
                 continue
             }
             set result {}

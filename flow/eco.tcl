@@ -1,16 +1,6 @@
 # ----------------------------------------------------------------------------
 # eco.tcl : clock trim and flavour swaps on the routed database
 # ----------------------------------------------------------------------------
-# The routed design is extracted and timed at both corners. The latest
-# clock branches, then the cells on the paths that miss setup, then the
-# late launch branches of paths that still miss, and then the branches of
-# late port registers, are swapped to a faster threshold flavour (RVT to
-# LVT, LVT to SLVT). Last, paths that miss hold get a slower launch branch
-# or a faster capture branch. The flavours of a cell share its outline and
-# pin shapes, so no wire changes and the routing stands as it is. Slew and
-# capacitance misses, and hold misses that the clock cannot mend, would
-# need new cells and wires: they are reported, not repaired, and stay for
-# sign-off to judge.
 
 source flow/setup.tcl
 source flow/corners.tcl
@@ -75,8 +65,10 @@ report_checks -path_delay min -group_path_count 20 -format end > $reports/5_eco_
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/5_eco_before_electrical.txt
 
 # ============================================================== swaps
-# Each round reads the 200 worst failing paths and swaps every cell on them
-# one flavour faster. Flops, clock gates, hold buffers and the clock
+# The flavours of a cell share its outline and pin shapes, so a swap
+# leaves every wire as it is. Each round reads the 200 worst failing
+# paths and swaps every cell on them one flavour faster (RVT to LVT, LVT
+# to SLVT). Flops, clock gates, hold buffers and the clock
 # tree's cells keep their flavour (the sequential cells are RVT only,
 # clock buffers stay RVT, and a faster hold buffer would undo its work);
 # cells kept from repair are left alone.
@@ -150,12 +142,19 @@ if {[sta::worst_slack_cmd max] < 0} {
 trim_port_skew $reports/5_eco_port_trim.txt
 
 # Hold misses, which the skew trim can open, are mended on the clock side
-# last; data paths get no hold cells in this stage.
-if {[sta::worst_slack_cmd min] < 0} {
-    trim_hold_paths $reports/5_eco_hold_trim.txt
+# last, with a slower launch branch or a faster capture branch. Data paths
+# get no hold cells here, since a new cell needs new wires. The pass takes
+# every path under 8 ps, the 6 ps that the controller's flat timing needs
+# plus the 1.2 ps by which this two-corner view reads port paths above a
+# one-corner view (run record Hold Margin of the Release Commit).
+set hold_target 8.0
+if {[sta::worst_slack_cmd min] * 1e12 < $hold_target} {
+    trim_hold_paths $reports/5_eco_hold_trim.txt 4 $hold_target
 }
 
 # ============================================================== after
+# Slew, capacitance and fanout misses are reported, not repaired, and
+# stay for sign-off to judge.
 set after [eco_figures]
 report_checks -path_delay max -group_path_count 20 -format end > $reports/5_eco_after_setup.txt
 report_checks -path_delay min -group_path_count 20 -format end > $reports/5_eco_after_hold.txt

@@ -9,6 +9,10 @@ RTL_PACKAGES  := rtl/alcester_pkg.sv rtl/alcester_tables_pkg.sv
 RTL_FILES     := $(RTL_PACKAGES) $(filter-out $(RTL_PACKAGES),$(sort $(wildcard rtl/*.sv)))
 OPENROAD_RUN  := openroad -no_init -no_splash -threads 8 -exit
 
+# Detailed routing takes most of a run's time, so it has more threads. Each
+# stage keeps a fixed count, since the router's result depends on it.
+OPENROAD_ROUTE := openroad -no_init -no_splash -threads 12 -exit
+
 # ================================================================ content hashes
 # A stage reruns when the hash of its inputs changes, whatever the file times.
 # Each hash chains the previous stage's, so a new netlist redoes what follows.
@@ -102,7 +106,7 @@ $(CTS_STAMP): $(PLACE_STAMP) $(call flow_missing,4_cts.odb)
 
 $(ROUTE_STAMP): $(CTS_STAMP) $(call flow_missing,5_route.odb)
 	mkdir -p $(FLOW_LOGS)
-	$(OPENROAD_RUN) flow/route.tcl > $(FLOW_LOGS)/5_route.log 2>&1 || { tail -40 $(FLOW_LOGS)/5_route.log; false; }
+	$(OPENROAD_ROUTE) flow/route.tcl > $(FLOW_LOGS)/5_route.log 2>&1 || { tail -40 $(FLOW_LOGS)/5_route.log; false; }
 	rm -f $(FLOW_BUILD)/5_route.*.stamp
 	touch $@
 
