@@ -429,10 +429,16 @@ controller's flat timing can read hold inside the block 4 to 6 ps worse
 than the block alone. From global route to the extracted wires, hold
 fell by up to 18.2 ps at an SRAM input and 12.3 ps on an internal path
 in release 1.1 (``runs/hold_margin_fc3d6d9.rst``), so 20 ps leaves that
-goal on internal paths, and the ECO stage mends what remains. Since
-hold repair strings weak HB cells
-onto nets, slew is repaired once more after it with 20% in hand, and a
-short second hold pass follows. The router then draws every wire.
+goal on internal paths. The two classes that lost more get more margin
+in flow.sdc alone, which the sign-off SDCs do not share. The nine SRAM
+clock pins carry 13 ps of hold uncertainty instead of 8 ps, since the
+SRAM view's hold time of 50 ps does not shrink at FF as the data paths
+do. The scan_in inputs are seen 15 ps earlier, since their paths run
+straight to the chain heads and lost 20.3 ps, and their setup slack is
+near 300 ps. The ECO stage mends what remains. Since hold repair
+strings weak HB cells onto nets, slew is repaired once more after it
+with 20% in hand, and a short second hold pass follows. The router then
+draws every wire.
 
 The ECO stage (``flow/eco.tcl``) reads the routed database's parasitics,
 extracted with the kit's rules in a session of its own
@@ -447,9 +453,12 @@ sink below stays 8 ps after the earliest one. Two trims on single
 branches follow, each swap timed again and kept only if setup, total
 negative slack and hold stay no worse. The launch branch of each path
 that still misses setup after the cell swaps is made faster below the
-buffer it shares with the capture register, and last every port
-register more than 36 ps from the mean latency at either corner has its
-branch made faster. An ECO that inserts cells
+buffer it shares with the capture register, and every port register
+more than 36 ps from the mean latency at either corner has its branch
+made faster. Last, every path under 8 ps of hold slack gets a slower
+launch branch or a faster capture branch. The 8 ps are the 6 ps goal
+and the 1.2 ps by which the stage's two-corner view reads port paths
+above sign-off's one-corner view. An ECO that inserts cells
 and reroutes only their nets was built, and its router left violations
 (run record ECO with New Cells on the Routed Block).
 

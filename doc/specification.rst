@@ -504,6 +504,22 @@ state_gate           row_done                                check_state_data (1
 group_gate           decode enable and copy_pending          group_row, group_column (213)
 ===================  ======================================  =============================================
 
+The timing targets of the clock are listed in the following table. The
+hold target keeps 6 ps of slack over the hold uncertainty in every mode
+and at every corner, because the controller's flat timing can read hold
+inside the macro 4 to 6 ps worse than the macro alone, and that margin
+is kept inside the macro (Alcester-LDPC Integration, section 5.3).
+
+============================  ======================================
+Target                        Value
+============================  ======================================
+Clock                         0.888 ns at SS, 0.63 V, 100 C
+Setup uncertainty             27 ps
+Hold uncertainty              8 ps
+Hold slack                    at least 6 ps, every mode and corner
+Skew over every sink          at most 80 ps
+============================  ======================================
+
 8. Size
 =======
 
