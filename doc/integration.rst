@@ -36,33 +36,93 @@ changed and prints the summary of section 11.
 also committed under ``views/``, and sign-off compares the committed
 copies with the ones just built.
 
-====================================  =============================================
-File                                  Content
-====================================  =============================================
-alcester_ldpc.lef                     Abstract: size, pins, obstructions
-alcester_ldpc_MODE_CORNER.lib         Timing model for max paths, modes func, shift
-                                      and capture, corners SS, TT and FF
-alcester_ldpc_MODE_CORNER_early.lib   Timing model for min paths, the same modes
-                                      and corners
-alcester_ldpc.gds                     Layout, streamed with the kit's layer map
-alcester_ldpc.v                       Netlist without fill and tap cells
-alcester_ldpc_physical.v              Netlist with fill, tap and supply pins
-spef/alcester_ldpc_CORNER.spef        Extracted parasitics, SS, TT and FF
-sdc/MODE.sdc                          Constraints of each mode as signed off
-summary.txt                           Figures of this document
-====================================  =============================================
+================================================  =============================================
+File                                              Content
+================================================  =============================================
+alcester_ldpc.lef                                 Abstract: size, pins, obstructions
+alcester_ldpc_MODE_CORNER.lib                     Timing model for max paths, modes func, shift
+                                                  and capture, corners SS, TT and FF
+alcester_ldpc_MODE_CORNER_early.lib               Timing model for min paths, the same modes
+                                                  and corners
+alcester_ldpc.gds                                 Layout, streamed with the kit's layer map
+alcester_ldpc.v                                   Netlist without fill and tap cells
+alcester_ldpc_physical.v                          Netlist with fill, tap and supply pins
+spef/alcester_ldpc_CORNER.spef                    Extracted parasitics, SS, TT and FF
+sdc/alcester_ldpc_MODE_CORNER.sdc                 Constraints of each mode as signed off, for
+                                                  one corner (section 1.2)
+lib/asap7sc7p5t_SEQ_RVT_CORNER_nldm_220123.lib    The kit's sequential library without the
+                                                  clock gate's 'when' condition (section 1.2)
+summary.txt                                       Figures of this document
+================================================  =============================================
 
 The kit's extraction rules have one process corner, so the three SPEF
 files hold the same extraction, which sign-off also reads at every
-corner. The mode SDC files count the port budgets from the block's mean
-clock arrival through the sign-off tool's SDC helper, which they source,
-so they are read with the flat block and that helper.
+corner.
 
 The GDS holds the four SRAM masters (fakeram_256x128, fakeram_256x64,
 fakeram7_64x256 and fakeram7_128x64) as empty cells, without shapes,
 because the kit has abstracts of them but no layout. The SRAM layouts
 must be merged into these cells, by name, before the controller's GDS is
 checked.
+
+1.2 Constraints
+---------------
+
+The port budgets count from the clock arrival at the register nearest
+the block's mean clock arrival (section 5.1). The mode SDCs of the
+repository find that register with at_mean_arrival, one of the
+sign-off tool's SDC procedures, which they source. It ranks the
+arrivals at the corner that the session has loaded, so the register can
+differ between corners, and the mode SDCs load only where the sign-off
+tool is installed. The views therefore hold no copy of them.
+
+Each hand-off SDC is the mode SDC with the source line and the
+at_mean_arrival call resolved at one corner, in a session of the final
+database with that corner's Liberty and SPEF only. The source line is
+replaced by ``set_propagated_clock [get_clocks core_clk]``, and the call
+by the chosen register's clock pin, which every port delay then takes as
+its ``-reference_pin``. Everything else, the input driving cell and the
+derates included, is as signed off. The first two lines of the file name
+the final database, the mode and the corner.
+
+A hand-off SDC loads in OpenSTA alone, with alcester_ldpc.v, the SPEF of
+its corner and the Liberty files of that corner listed in the following
+table, one corner in a session. Recovery, removal and clock-gating
+checks are part of the sign-off timing and must stay enabled (the
+OpenSTA variables sta_recovery_removal_checks_enabled and
+sta_gated_clock_checks_enabled, both 1 by default in OpenSTA 3.1).
+
+========================  ===================================================
+Cells                     Liberty files (CORNER is SS, TT or FF)
+========================  ===================================================
+Flops and clock gates     lib/asap7sc7p5t_SEQ_RVT_CORNER_nldm_220123.lib of
+                          the views
+Buffers and inverters     asap7sc7p5t_INVBUF_VT_CORNER_nldm_220122.lib.gz
+Logic                     asap7sc7p5t_SIMPLE_VT_CORNER_nldm_211120.lib.gz,
+                          asap7sc7p5t_AO_VT_CORNER_nldm_211120.lib.gz and
+                          asap7sc7p5t_OA_VT_CORNER_nldm_211120.lib.gz
+SRAMs                     fakeram_256x128.lib, fakeram7_64x256.lib,
+                          fakeram_256x64.lib and fakeram7_128x64.lib
+========================  ===================================================
+
+VT stands for RVT, LVT and SLVT, all three of which are read. The kit's
+libraries are read from its NLDM folder. The kit's clock gate passes no
+clock edge in OpenSTA while its ENA or SE input is held at 1, as SE is
+in shift, so the copy in the views has that arc's 'when' condition
+removed, as sign-off reads it. The SRAMs have a typical view only,
+which every corner reads.
+
+``make views`` checks every hand-off SDC. Plain sta reads it with the
+files above, and the worst setup and hold slack at every port must agree
+within 0.01 ps with those of the session that read the mode SDC with the
+sign-off procedures. The summary file lists the reference pin, the ports
+compared, the largest difference and the worst port slack of each mode
+and corner.
+
+The sign-off procedures refuse to replace or remove an input delay that
+has a reference pin, because OpenSTA can crash later in the session.
+The hand-off SDC is read without that guard, so the controller's own
+constraints should leave the macro's port delays as the SDC sets them.
 
 2. Instance
 ===========
@@ -540,7 +600,8 @@ codeword and every later slot by the length of the wait.
 ``make views-summary`` prints the summary of the last views run: the
 outline and core, the pin counts by edge and layer, each port group's
 edge, layer and span, the metal clearance to each edge, the clock
-insertion at each corner and the port timing of every model. The
+insertion at each corner, the port timing of every model and the check
+of every hand-off SDC (section 1.2). The
 values of sections 2, 3, 4.1 and 5.2 and the clearance table of section
 7 are copied from it. The supply straps of section 4.2 and the
 openings of section 7 are read from the committed LEF.
