@@ -182,3 +182,6 @@ The runs that decided something have a record of their own:
 * ``eco_incremental.rst``: the ECO stage with new cells and rerouting
   of the touched nets, stopped in the router's first pass. S marks the
   ECO session's timing before the new wires were drawn.
+* ``handoff_sdc_b90e2ce.rst``: the hand-off SDCs checked in plain sta
+  on a clock-tree database, the reference pin at each corner, and the
+  check failing on a wrong one.
