@@ -64,7 +64,7 @@ if {$step eq "flat"} {
     if {$variant eq "signoff"} {
         read_constraints constraints/$mode.sdc
     } else {
-        read_constraints $views/sdc/${mode}_model.sdc
+        read_constraints $views/lib/${mode}_model.sdc
     }
 
     set reference [lindex [array get ::clock_arrival::chosen] 1]

@@ -45,11 +45,11 @@ foreach key {cell net sram} {
     }
 }
 
-set model_sdc $views/sdc/${mode}_model.sdc
+set model_sdc $views/lib/${mode}_model.sdc
 set output [open $model_sdc w]
 puts $output [join $model_lines "\n"]
 close $output
-set library_sdc $views/sdc/${mode}_model_derated.sdc
+set library_sdc $views/lib/${mode}_model_derated.sdc
 set output [open $library_sdc w]
 puts $output [join $library_lines "\n"]
 close $output
