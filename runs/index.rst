@@ -62,6 +62,11 @@ release run of fc3d6d9          GDS, views   +5.1       n/a         +1.1 SS    0
 4_cts.83d42955dd90a4ea          clock tree   -11.6      -107.4      -4.5       n/a      n/a        91,001    n/a       14
 5_route.535a12e1eec81561        route        +1.4 GR    0 GR        +14.9 GR   0        0 router   n/a       n/a       14
 6_final.17b84e26b0edf8cc        final        +5.0       0           +2.0 FF    0        0 router   88,674    11,465    14
+3_place.e8615bf6f584fdaa        placement    -2.7       -3.3        not run    n/a      n/a        79,524    10,582    15
+4_cts.b90e2ce622132b0a          clock tree   -11.6      -107.4      +3.7 FF    n/a      n/a        91,201    n/a       15
+5_route.37579172ac0acad7        route        -23.5 GR   -26.0 GR    +14.7 GR   0        0 router   n/a       n/a       15
+5_eco.a7d55977c6e6747e          ECO          +2.9 X     0 X         +4.5 X     0        0 router   n/a       n/a       15
+6_final.72d7a655b3e0b76c        final        +5.5       0           +8.2 FF    0        0 router   89,089    11,494    15
 ==============================  ===========  =========  ==========  =========  =======  =========  ========  ========  ====
 
 The clock-tree and routing figures are from the flow's own sessions on
@@ -132,7 +137,14 @@ figures are also in ``signoff.csv``, written by ``signoff run
     the front and decode gates put those registers about 100 ps late
     (2,641 pads) and was stopped. ``6_final.17b84e26b0edf8cc`` had no
     sign-off run yet: its hold at FF (+2.0 ps) is under the 6 ps goal,
-    and its power is not measured.
+    and its power is not measured. Its build was lost with the machine
+    it ran on, so these figures are the flow's own reports only.
+15. The run of commit ``dd87a18``, with the flow-only hold margins at
+    the SRAM clock pins (13 ps) and scan_in (15 ps earlier), and the ECO
+    hold pass to 8 ps, from an empty build folder (``release_7ee4bc5.rst``).
+    Hold at the ECO stage is on flow.sdc, whose SRAM pins carry 5 ps more
+    uncertainty than sign-off's. Detailed routing took 51 minutes on 12
+    threads.
 
 2. Records
 ==========
