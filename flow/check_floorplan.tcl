@@ -279,8 +279,8 @@ foreach supply {VDD VSS} {
 }
 
 # ============================================================== scan flops
-# Every flop but the two of reset_sync is SDFHx1, with SE on scan_en and SI
-# driven.
+# Every flop but the two of reset_sync and the six of the reset tree is
+# SDFHx1, with SE on scan_en and SI driven.
 # The scan_en tree is the port's net and every net that buffers drive from it.
 set scan_nets [dict create]
 set pending [list [[$block findBTerm scan_en] getNet]]
@@ -327,8 +327,10 @@ if {!$scan_flops} {
 } else {
     pass "$scan_flops SDFHx1 flops with SE on the scan_en tree ([dict size $scan_nets] nets)"
 }
-if {[llength $other_flops] != 2 || [llength [lsearch -all -inline $other_flops reset_synchronizer.*]] != 2} {
-    miss "flops outside scan: $other_flops, expected the two of reset_sync"
+if {[llength $other_flops] != 8
+        || [llength [lsearch -all -inline $other_flops reset_synchronizer.*]] != 2
+        || [llength [lsearch -all -inline $other_flops reset_leaves.*]] != 6} {
+    miss "flops outside scan: $other_flops, expected the two of reset_sync and the six of the reset tree"
 } else {
     pass "non-scan flops: $other_flops"
 }
