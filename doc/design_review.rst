@@ -243,3 +243,20 @@ each one.
        the same edges.
      - Every bench run, bit-exact with unchanged cycle counts; four-state
        reset check; sign-off power check
+   * - R19
+     - In the gate simulation of the final netlist of
+       ``6_final.72d7a655b3e0b76c``, the testmode run fails from every
+       start at cycle 2206 with s_axis_tready high in reset. Two shift
+       cycles inside a test-mode reset loaded the reset tree, which was
+       on the chains, with chain data, and the one capture edge before
+       the release refilled only its root. Leaf 0 was then low and the
+       shifted ready register high at the release. The synthesized
+       netlist has no chains, so only the final netlist shows it.
+     - High
+     - The six reset tree flops stay off the chains, as the reset_sync
+       flops do, so the tree follows rst_n on every edge in test mode
+       (``flow/scan_swap.tcl``, floorplan check). The tree is reached
+       from rst_n directly in test_mode, so its faults stay testable
+       from the port.
+     - Gate simulation of the placed netlist of commit ``ff257b4``, 24
+       of 24 runs; the full run to a final netlist is not yet made

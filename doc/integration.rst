@@ -14,9 +14,9 @@ are on the south edge.
 
 Every figure in this document names the run that made it. Layout and
 model figures come from ``make views`` (stamp
-``7_views.380fb00fa352ca24``) on the final database
-``6_final.6d1d0137946e9774``, which ``make signoff`` built from an
-empty build folder at commit 046d1b6 (run record Release Run).
+``7_views.7753cd8cbba05fa3``) on the final database
+``6_final.72d7a655b3e0b76c`` of release 1.2, which the flow built from
+an empty build folder at commit dd87a18 (run record Release 1.2 Run).
 Sign-off and own-check figures name their database where they are
 given. The SRAMs have typical views only, which every
 corner reads, so every timing, power and IR figure that involves an
@@ -131,7 +131,7 @@ constraints should leave the macro's port delays as the SDC sets them.
 ------------------------
 
 The outline and the core, from ``make views``
-(``7_views.380fb00fa352ca24``), are listed in the following table.
+(``7_views.7753cd8cbba05fa3``), are listed in the following table.
 
 ==========================  ==================================
 Quantity                    Value
@@ -178,7 +178,7 @@ test networks, and the north edge carries no pins.
 -------------------
 
 Every register and every SRAM is clocked from the clk pin through the
-macro's own tree. The arrivals at the 11,339 sinks, from an ideal edge
+macro's own tree. The arrivals at the 11,347 sinks, from an ideal edge
 at the clk pin, are listed in the following table. The derated figures
 carry the sign-off derates (cell and net delays 0.95 early and 1.05
 late) and bound the arrivals that sign-off used. The Liberty models
@@ -188,16 +188,18 @@ table), as min_clock_tree_path and max_clock_tree_path of the clk pin.
 =======  ==========  ==========  ==========  ================  ================
 Corner   Earliest    Latest      Mean        Earliest derated  Latest derated
 =======  ==========  ==========  ==========  ================  ================
-SS       492.0       573.5       521.9       467.4             602.2
-TT       349.6       416.9       371.2       332.1             437.8
-FF       266.2       339.9       284.1       252.8             356.9
+SS       470.4       545.9       511.0       446.8             573.2
+TT       336.4       403.3       362.6       319.6             423.5
+FF       257.0       319.6       276.6       244.2             335.6
 =======  ==========  ==========  ==========  ================  ================
 
-Times are in ps, from ``make views`` (``7_views.380fb00fa352ca24``).
-Sign-off drove the clk pin from a BUFx4 (the input driver of func.sdc),
+Times are in ps, from ``make views`` (``7_views.7753cd8cbba05fa3``).
+Release 1.1 read 492.0 to 573.5 ps at SS (mean 521.9 ps), so the
+controller's tree sees the macro about 11 ps earlier at SS and 8 ps
+earlier at FF. Sign-off drove the clk pin from a BUFx4 (the input driver of func.sdc),
 whose delay and slew raise the arrivals. The sign-off of
-6_final.6d1d013 found a mean clock arrival of 532 ps at SS (378 ps at
-TT and 289 ps at FF).
+6_final.72d7a65 found a mean clock arrival of 521 ps at SS (369 ps at
+TT and 281 ps at FF).
 
 The controller's tree must deliver the clk edge to each instance ahead
 of the controller's own registers by about the mean insertion delay, so
@@ -208,8 +210,8 @@ counted from the register nearest that mean.
 -------------
 
 The clk pin is a single M5 pin on the south edge. It has a capacitance
-of 1.84 fF in the SS model of ``7_views.380fb00fa352ca24`` (1.93 fF at
-TT and 2.06 fF at FF), and drives a single BUFx6f. The macro's tree
+of 1.79 fF in the SS model of ``7_views.7753cd8cbba05fa3`` (1.88 fF at
+TT and 2.01 fF at FF), and drives a single BUFx6f. The macro's tree
 was balanced for a BUFx4-class driver at the pin, and a weaker driver
 adds its slew to every sink's arrival.
 
@@ -221,7 +223,7 @@ adds its slew to every sink's arrival.
 
 The signal pins are listed by edge in the following table. Positions
 are the pin centres along the edge, from the instance's origin, in R0,
-as written by ``make views`` (``7_views.380fb00fa352ca24``). Each pin is
+as written by ``make views`` (``7_views.7753cd8cbba05fa3``). Each pin is
 0.024 um wide and reaches 0.084 um into the outline.
 
 ===============  ===  =====  =====  =====  ============================
@@ -260,7 +262,7 @@ drawn metal in the merged layout.
 
 VDD and VSS are 26 straps each on M9, 1.6 um wide, from y 2.151 to
 142.569 um, as listed in the following table (abstract of
-``7_views.380fb00fa352ca24``).
+``7_views.7753cd8cbba05fa3``).
 
 ======  =====  ==============================  ========
 Net     Layer  Left edges (um)                 Pitch
@@ -319,13 +321,13 @@ how long after the edge the input must stay.
 ===============  ===========  ===========  ===========  ===========  ===========  ===========
 Ports            Setup SS     Hold SS      Setup TT     Hold TT      Setup FF     Hold FF
 ===============  ===========  ===========  ===========  ===========  ===========  ===========
-s_axis_tdata     -186.2       463.2        -140.0       328.4        -107.9       247.5
-s_axis_tuser     -85.0        434.1        -60.2        305.3        -36.1        230.3
-s_axis_tlast     -167.8       450.6        -125.1       318.6        -96.4        239.5
-s_axis_tvalid    -103.2       440.9        -64.2        311.2        -38.5        234.7
-m_axis_tready    -281.9       468.5        -200.8       330.3        -151.5       249.3
-scan_in          -255.7       482.2        -188.0       340.0        -134.5       256.4
-rst_n            -491.4                    -344.9                    -258.4
+s_axis_tdata     -53.6        424.6        -72.2        305.1        -73.8        238.5
+s_axis_tuser     -73.3        407.7        -57.0        295.0        -35.4        233.2
+s_axis_tlast     -77.8        398.6        -71.9        295.6        -63.6        232.9
+s_axis_tvalid    -75.7        394.0        -54.8        286.4        -31.5        226.5
+m_axis_tready    -252.1       435.8        -183.8       313.0        -141.6       238.2
+scan_in          -149.3       381.3        -135.5       275.9        -115.7       221.9
+rst_n            -464.3                    -331.6                    -253.2
 ===============  ===========  ===========  ===========  ===========  ===========  ===========
 
 The clock-to-output times at 10 fF are listed in the following table,
@@ -334,16 +336,16 @@ earliest from the early model and latest from the model.
 ===============  ==================  ==================  ==================
 Ports            SS                  TT                  FF
 ===============  ==================  ==================  ==================
-m_axis_tdata     660.7 to 959.7      462.4 to 669.3      348.5 to 505.8
-m_axis_tuser     691.2 to 925.4      482.2 to 638.9      362.3 to 476.8
-m_axis_tlast     694.1 to 930.2      484.3 to 642.1      364.1 to 479.0
-m_axis_tvalid    697.9 to 917.6      489.3 to 636.7      369.1 to 477.3
-s_axis_tready    673.9 to 918.7      471.0 to 646.6      353.7 to 490.3
-scan_out         698.7 to 935.3      488.5 to 669.6      367.0 to 517.2
+m_axis_tdata     664.0 to 943.9      463.1 to 681.0      347.7 to 533.9
+m_axis_tuser     698.7 to 915.3      492.2 to 641.9      369.4 to 484.5
+m_axis_tlast     721.5 to 935.5      505.9 to 657.2      379.6 to 496.3
+m_axis_tvalid    684.2 to 907.6      483.8 to 645.7      368.6 to 495.4
+s_axis_tready    682.4 to 883.7      483.4 to 631.5      368.1 to 484.4
+scan_out         652.2 to 921.5      454.9 to 656.0      340.5 to 503.1
 ===============  ==================  ==================  ==================
 
 Times are in ps, from the models of ``make views``
-(``7_views.380fb00fa352ca24``), written under the sign-off SDC without
+(``7_views.7753cd8cbba05fa3``), written under the sign-off SDC without
 an input driver. The long hold times and clock-to-output times are the
 insertion delay of section 3.1 seen from the pin: a controller whose
 tree reaches the instance's clk pin about one mean insertion delay
@@ -366,9 +368,9 @@ sign-off load of 10 fF, keeping the tool's slope over the load, because
 the tool's tables came out 13 to 21 ps later than those arrivals. The
 run record Derated Timing Models describes the method and its check.
 
-The func models of ``7_views.380fb00fa352ca24`` were compared at SS,
+The func models of ``7_views.7753cd8cbba05fa3`` were compared at SS,
 TT and FF by ``make views-check`` with the flat block
-``6_final.6d1d0137946e9774`` and its SPEF, under the same port budgets,
+``6_final.72d7a655b3e0b76c`` and its SPEF, under the same port budgets,
 once without input drivers and once with the BUFx4 drivers of func.sdc,
 the clk pin's included. The largest differences of model slack from
 flat slack at SS are listed in the following table. A positive
@@ -377,16 +379,17 @@ difference means that the model is optimistic.
 =====================  ===================  ===================  ===================  ===================
 Ports                  Setup, no drivers    Hold, no drivers     Setup, drivers       Hold, drivers
 =====================  ===================  ===================  ===================  ===================
-Inputs                 -1.9 to -0.4         -1.7 to -0.8         -1.3 to +0.3         +0.6 to +1.7
-scan_out               -2.2 to -1.4         -0.6 to +0.1         +4.5 to +5.3         -5.4 to -4.8
-s_axis_tready          -2.5                 +0.4                 +4.2                 -4.5
-m_axis                 -2.3 to -1.1         -0.1 to +0.7         +4.4 to +5.6         -4.9 to -4.2
+Inputs                 -2.5 to -0.8         -2.4 to -0.7         -2.6 to +0.0         -0.2 to +1.8
+scan_out               -2.4 to -1.2         -0.9 to +0.1         +4.3 to +5.5         -5.8 to -4.8
+s_axis_tready          -2.6                 -0.3                 +4.0                 -5.2
+m_axis                 -3.2 to -1.7         -0.3 to +0.8         +3.5 to +5.0         -5.2 to -4.1
 =====================  ===================  ===================  ===================  ===================
 
-Without drivers, every port agrees within 2.5 ps at every corner. With
-a driver on the clk pin, the outputs come out early in the models, by
-up to 5.6 ps at SS, 3.3 ps at TT and 2.1 ps at FF, because the driver
-then sees only the model's pin capacitance (1.84 fF at SS) instead of
+Without drivers, every port agrees within 3.2 ps at every corner (2.5 ps
+in release 1.1). With a driver on the clk pin, the outputs come out
+early in the models, by up to 5.5 ps at SS, 3.3 ps at TT and 2.2 ps at
+FF, because the driver then sees only the model's pin capacitance
+(1.79 fF at SS) instead of
 the block's clock input net. A controller that drives the clk pin from
 a BUFx4-class buffer must add 6 ps (SS), 4 ps (TT) or 3 ps (FF) to the
 models' setup slack at the outputs, and 2 ps to their hold slack at
@@ -401,27 +404,30 @@ because the paths are the same and only the budgets differ. In
 test_mode rst_n also reaches s_axis_tready and m_axis_tvalid through
 the handshake gates, and those combinational arcs are pessimistic in
 the models, as listed in the following table for the runs without
-input drivers. Their hold slack agrees within 1.0 ps.
+input drivers. Their hold slack agrees within 0.3 ps.
 
 =======  =====================================  =====================================
 Corner   Setup, rst_n to s_axis_tready          Setup, rst_n to m_axis_tvalid
 =======  =====================================  =====================================
-SS       -18.7                                  -12.8
-TT       -12.4                                  -9.1
-FF       -9.0                                   -6.9
+SS       -18.7                                  -13.6
+TT       -13.6                                  -9.8
+FF       -9.3                                   -7.5
 =======  =====================================  =====================================
 
 Differences are in ps, from ``make views-check`` on
-``7_views.380fb00fa352ca24``.
+``7_views.7753cd8cbba05fa3``.
 
-The models hold only the port arcs. The worst hold slack of the
-block's own sign-off is +1.1 ps at SS, at an input (scan_in[5]), and
-flat timing of the controller, with its own clock tree at the clk pin
-and its own extraction, can read hold inside the macro a few ps worse
-than the block alone. This was
-not measured, because no controller netlist exists here, so the
-controller's flat timing should take in the macro's internal paths at
-least once.
+The models hold only the port arcs. Flat timing of the controller,
+with its own clock tree at the clk pin and its own extraction, can read
+hold inside the macro 4 to 6 ps worse than the block alone, so the
+block keeps at least 6 ps of hold slack over the 8 ps uncertainty in
+every mode and at every corner (Alcester-LDPC Layered Non-Binary LDPC Decoder,
+section 7). Release 1.1 kept only +1.1 ps at SS (scan_in[5]) and left this to
+the controller. The run of release 1.2 keeps +23.4 ps at SS, +16.5 ps
+at TT and +8.2 ps at FF, the last on a scan chain hop between two clock
+gates, and no endpoint of any class is under 6 ps (run record Release
+1.2 Run, section 4). The controller's flat timing was not run here,
+because no controller netlist exists.
 
 6. Power
 ========
@@ -436,12 +442,12 @@ leaves to the controller's grid are listed in the following table.
 =====  ============================  ==============================  ============================
 Rail   Own static drop               Left to the controller's grid   Run
 =====  ============================  ==============================  ============================
-VDD    0.57% (4.0 mV)                2.43% of the supply             sign-off of 6_final.6d1d013
-VSS    0.75% (5.3 mV)                2.25% of the supply             sign-off of 6_final.6d1d013
+VDD    0.66% (4.6 mV)                2.34% of the supply             sign-off of 6_final.72d7a65
+VSS    0.73% (5.1 mV)                2.27% of the supply             sign-off of 6_final.72d7a65
 =====  ============================  ==============================  ============================
 
 The worse rail is VSS, with its largest drop at the SRAM clock buffer
-sram_clkbuf_1 near the north edge. Both figures are estimates, because
+sram_clkbuf_6 near the north edge. Both figures are estimates, because
 the SRAMs' currents come from their typical view and the 3 mW that the
 specification adds to each.
 
@@ -453,11 +459,12 @@ The power of one instance is listed in the following table.
 =================================  ===============  ==========================================
 Figure                             Value            Run
 =================================  ===============  ==========================================
-Workload at TT, total              87.9 mW          sign-off of 6_final.6d1d013 (estimate)
-Of it in the SRAMs                 56.3 mW          sign-off of 6_final.6d1d013 (estimate)
-Leakage at TT                      1.23 mW          sign-off of 6_final.6d1d013 (estimate)
-Standard cells, full decode        42.8 mW          own idle-power check on 6_final.6d1d013
-Standard cells, idle slot          2.07 mW (4.8%)   own idle-power check on 6_final.6d1d013
+Workload at TT, total              81.8 mW          sign-off of 6_final.72d7a65 (estimate)
+Of it in the SRAMs                 56.2 mW          sign-off of 6_final.72d7a65 (estimate)
+Standard cells, workload           25.5 mW          sign-off of 6_final.72d7a65
+Leakage at TT                      1.23 mW          sign-off of 6_final.72d7a65 (estimate)
+Standard cells, full decode        34.2 mW          own idle-power check on 6_final.72d7a65
+Standard cells, idle slot          2.19 mW (6.4%)   own idle-power check on 6_final.72d7a65
 =================================  ===============  ==========================================
 
 The workload is the testbench's ``+test=workload`` run at 0.888 ns. The
@@ -465,15 +472,19 @@ SRAM power comes from the SRAMs' typical Liberty only, so the total and
 the leakage, most of which is in the SRAMs, are estimates. The idle
 figure is the standard-cell power while a converged codeword idles out
 its slot, and leaves the SRAMs out.
-Eight instances at the workload draw an estimated 703.1 mW.
+Eight instances at the workload draw an estimated 654.0 mW, against
+703.1 mW with release 1.1, whose standard cells drew 31.6 mW each. The
+row-state clock gates and the clock pads at common branch points give
+the difference (run record Release 1.2 Run, section 5).
 
 7. Blockages and Keep-outs
 ==========================
 
-The abstract of ``7_views.380fb00fa352ca24`` obstructs M1 to M9, and
+The abstract of ``7_views.7753cd8cbba05fa3`` obstructs M1 to M9, and
 the threshold-implant layers, over the whole outline from y 0 to
-143.924 um, except for the openings listed in the following table. The
-top 0.796 um of the outline holds no metal of the macro.
+143.987 um, except for the openings listed in the following table. The
+top 0.733 um of the outline holds no metal of the macro (0.796 um in
+release 1.1).
 
 =====  ======================================  ==================================
 Layer  Opening                                 Purpose
@@ -491,18 +502,18 @@ The controller may not route over the macro on any layer, M8 and M9
 included, since the grid uses them. The distance from each edge of the
 outline to the nearest metal of the macro, pins' drawn metal included,
 is listed in the following table (um, from the GDS of
-``7_views.380fb00fa352ca24``).
+``7_views.7753cd8cbba05fa3``).
 
 =====  ======  ======  ======  ======
 Layer  West    East    South   North
 =====  ======  ======  ======  ======
 M1     2.160   2.160   2.151   2.151
-M2     0.571   0.103   1.881   0.801
-M3     0.576   0.108   0.091   0.796
-M4     0.060   0.066   0.096   0.936
-M5     2.631   2.160   0.016   0.925
-M6     2.652   2.923   3.008   0.944
-M7     2.663   4.053   4.638   0.933
+M2     0.571   0.103   1.926   0.756
+M3     0.180   0.108   0.091   0.739
+M4     0.060   0.066   0.096   0.744
+M5     0.144   2.160   0.016   0.733
+M6     2.652   2.827   2.496   1.392
+M7     2.663   4.053   4.638   2.021
 M8     2.631   2.160   4.060   6.860
 M9     4.060   6.266   2.151   2.151
 =====  ======  ======  ======  ======
@@ -546,26 +557,34 @@ func constraints assume.
 =======
 
 The macro has eight scan chains of SDFHx1 flops, chain k from
-scan_in[k] to scan_out[k]. Every chain holds 1,416 flops, 11,328 in
-all, as stitched at placement ``3_place.3e9ca048e6f2266d`` by the method
-of the run record Scan Chains Stitched at Placement. The own scan check
-on 6_final.6d1d013 shifted a pattern through the eight chains and found
-each of them intact, with 1,416 flops and no inversion. The two
-reset_sync flops are not on a chain.
+scan_in[k] to scan_out[k]. In the run of release 1.2 every chain holds
+1,417 flops, 11,336 in all, as stitched at placement
+``3_place.e8615bf6f584fdaa`` by the method of the run record Scan
+Chains Stitched at Placement. The own scan check on 6_final.72d7a65
+shifted a pattern through the eight chains and found each of them
+intact, with 1,417 flops, each chain inverting. The two reset_sync
+flops are not on a chain.
+
+The reset tree (its root and five leaves) was on the chains in release
+1.1 and in that run. A shift inside a test-mode reset then loads the
+tree with chain data, and the tree needs two capture edges with rst_n
+low to be asserted again. With one, s_axis_tready rose at the release
+in the gate simulation of 6_final.72d7a65 (design review R19). Commit
+``ff257b4`` keeps the six flops off the chains, which leaves chains of
+1,416 and 1,417 flops, 11,330 in all. Until a release carries it, a
+tester must give at least two capture edges with rst_n low after any
+shift inside a reset.
 
 Shift runs with test_mode and scan_en at 1 and capture with test_mode
 at 1 and scan_en at 0, both at 200 MHz (5.0 ns), with the budgets of
-section 5.1. In both modes the sign-off of 6_final.6d1d013 found a
-setup slack at SS of +2.490 ns into the registers (from s_axis_tuser)
-and of +0.525 ns at the outputs (rst_n to s_axis_tready). The worst
-hold slack is +1.1 ps at SS, on the same path as in func (scan_in[5]
-into converter.staging[37]_reg). At FF it is +2.3 ps, on a path into
-an SRAM enable, so that figure is an estimate. A full load or
-unload takes 1,416 cycles, 7.08 us at 200 MHz. Every SDFHx1 has only an
+section 5.1. In both modes the sign-off of 6_final.72d7a65 found a
+worst setup slack at SS of +0.527 ns. The worst hold slack is +23.4 ps
+at SS, +16.5 ps at TT and +8.2 ps at FF, on the same paths as in func.
+A full load or unload takes 1,417 cycles, 7.09 us at 200 MHz. Every SDFHx1 has only an
 inverted output, so a chain inverts when its flops and inverters add up
 to an odd number. The pattern generator must take each chain's parity
-from the own scan check of the delivered netlist, which found none of
-the eight inverting on 6_final.6d1d013.
+from the own scan check of the delivered netlist, which found all eight
+inverting on 6_final.72d7a65 and none on 6_final.6d1d013.
 
 10. Latency for the Read Scheduler
 ==================================

@@ -111,3 +111,35 @@ Clock Branches: Long Wires and Single-Branch Trims, and Full Run at
 the Fixed Outline), and the model
 accuracy by the derated libraries and the early model (run record
 Derated Timing Models).
+
+6. Release 1.2 in Progress
+==========================
+
+Release 1.2 is to replace release 1.1 in the same outline, with the
+same pins and port budgets. Its candidate run is that of commit
+``dd87a18`` (final ``6_final.72d7a655b3e0b76c``), with the views and
+the sign-off run at ``d41ac9a`` (run record Release 1.2 Run). It is not
+released, because the gate simulation of its final netlist fails the
+testmode run (design review R19). Commit ``ff257b4`` holds the fix,
+whose placed netlist passes every gate simulation run, and release 1.2
+is made from the first complete run of that fix. The changes of the
+candidate run are listed in the following table.
+
+=================================  ===========================  ===========================
+Item                               Release 1.1                  1.2 candidate run
+=================================  ===========================  ===========================
+Hold slack, SS, TT, FF             +1.1, +1.5, +2.3 ps          +23.4, +16.5, +8.2 ps
+Standard-cell power, workload      31.6 mW                      25.5 mW
+Power, workload, total             87.9 mW                      81.8 mW
+Setup, func, SS                    +5.1 ps                      +5.5 ps
+Outline, pins, port budgets        as listed in section 2       unchanged
+Obstruction top edge               y 143.924 um                 y 143.987 um
+Hand-off SDC                       copies of the mode SDCs      one per mode and corner,
+                                                                reference pin resolved
+Gate simulation                    24 of 24                     23 of 24
+=================================  ===========================  ===========================
+
+The hand-off SDCs of 1.2 are ``sdc/alcester_ldpc_MODE_CORNER.sdc``.
+They load in plain OpenSTA without the sign-off tool's procedures, and
+give the same worst setup and hold slack at all 164 ports as the mode
+SDCs in every mode and corner (Alcester-LDPC Integration, section 1.2).

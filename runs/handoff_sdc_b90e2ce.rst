@@ -93,6 +93,34 @@ pin capacitances in another order, and its slew carried the difference
 into every port path. The clock-tree database has no net of that size
 and agreed exactly.
 
-The SPEF path was not run on a final database with its extracted SPEF,
-and the views.mk recipe was not run as a whole. Its commands were run
-with the same arguments, at one thread a session instead of four.
+These runs on the tree database did not take the SPEF path on a final
+database, nor the views.mk recipe as a whole. Section 5 gives both.
+
+5. Final database
+=================
+
+``make views`` of commit ``d41ac9a`` ran the recipe as a whole on
+``6_final.72d7a655b3e0b76c`` (views ``7753cd8cbba05fa3``), with each
+corner's extracted SPEF, four threads a session and the three corners
+side by side. All nine checks passed, with 164 ports compared in each
+and a largest slack difference of 0.0000 ps. The reference pins and the
+worst port slacks are listed in the following table. The three modes
+chose the same pin at each corner.
+
+======  ========================================================  ===============  ==============
+Corner  Reference pin                                             Setup, func      Hold, every mode
+======  ========================================================  ===============  ==============
+SS      _132167_/CLK                                              +5.5 ps          +38.5 ps
+TT      converter.staging[287]_reg/CLK                            +125.2 ps        +20.9 ps
+FF      decoder.lanes[1].generator.check_state_data[32]_reg/CLK   +179.2 ps        +14.7 ps
+======  ========================================================  ===============  ==============
+
+The worst setup port is s_axis_tdata[63] at SS and m_axis_tdata[21] at
+TT and FF, and the worst hold port m_axis_tready at SS and TT and
+s_axis_tdata[16] at FF. The lines come from the views summary::
+
+    func     SS   reference pin                _132167_/CLK
+    func     SS   ports compared                    164
+    func     SS   largest slack difference       0.0000 ps
+    func     SS   worst port setup slack            5.5 ps  s_axis_tdata[63]
+    func     SS   worst port hold slack            38.5 ps  m_axis_tready

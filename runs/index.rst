@@ -67,6 +67,9 @@ release run of fc3d6d9          GDS, views   +5.1       n/a         +1.1 SS    0
 5_route.37579172ac0acad7        route        -23.5 GR   -26.0 GR    +14.7 GR   0        0 router   n/a       n/a       15
 5_eco.a7d55977c6e6747e          ECO          +2.9 X     0 X         +4.5 X     0        0 router   n/a       n/a       15
 6_final.72d7a655b3e0b76c        final        +5.5       0           +8.2 FF    0        0 router   89,089    11,494    15
+sign-off of 6_final.72d7a65     GDS, views   +5.5       n/a         +8.2 FF    0        0          89,089    11,494    15
+3_place.cf35f35b2b708217        placement    -0.1       -0.1        not run    n/a      n/a        79,545    10,584    16
+4_cts.0295ff3b93080fab          clock tree   -8.9       -180.0      +1.3 FF    n/a      n/a        91,372    n/a       16
 ==============================  ===========  =========  ==========  =========  =======  =========  ========  ========  ====
 
 The clock-tree and routing figures are from the flow's own sessions on
@@ -141,10 +144,15 @@ figures are also in ``signoff.csv``, written by ``signoff run
     it ran on, so these figures are the flow's own reports only.
 15. The run of commit ``dd87a18``, with the flow-only hold margins at
     the SRAM clock pins (13 ps) and scan_in (15 ps earlier), and the ECO
-    hold pass to 8 ps, from an empty build folder (``release_7ee4bc5.rst``).
+    hold pass to 8 ps, from an empty build folder (``release_d41ac9a.rst``).
     Hold at the ECO stage is on flow.sdc, whose SRAM pins carry 5 ps more
     uncertainty than sign-off's. Detailed routing took 51 minutes on 12
     threads.
+    Its sign-off (at ``d41ac9a``) failed the testmode gate simulation of
+    the final netlist, whose reset tree was on the scan chains.
+16. The run of commit ``ff257b4``, whose reset tree is off the chains.
+    Its placed netlist passed every gate simulation run. It was stopped
+    in the route stage when the session ended.
 
 2. Records
 ==========
@@ -189,11 +197,15 @@ The runs that decided something have a record of their own:
 * ``hold_margin_fc3d6d9.rst``: the thin hold paths of release 1.1 by
   class, where the flow's margins went, and the fixes for 6 ps at
   sign-off.
+* ``release_d41ac9a.rst``: the run of release 1.2 from an empty build
+  folder, its sign-off, hold by class, power by group, and the test-mode
+  gate simulation miss with its fix.
 * ``eco_insert.rst``: the ECO stage with inserted cells and rerouting,
   stopped in the router, which visits every tile of the die.
 * ``eco_incremental.rst``: the ECO stage with new cells and rerouting
   of the touched nets, stopped in the router's first pass. S marks the
   ECO session's timing before the new wires were drawn.
 * ``handoff_sdc_b90e2ce.rst``: the hand-off SDCs checked in plain sta
-  on a clock-tree database, the reference pin at each corner, and the
-  check failing on a wrong one.
+  on a clock-tree database and on the final database of the 1.2 run,
+  the reference pin at each corner, and the check failing on a wrong
+  one.

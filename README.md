@@ -59,19 +59,68 @@ timing figure through them is an estimate.
 ## Status
 
 Release 1.1 (commit `fc3d6d9`) is the release, and every figure in the
-table above is its own. Release 1.2 is in progress: the row-state clock
-gates, common clock pads and wider hold margins of commit `9e5df27` ran
-to `6_final.17b84e26b0edf8cc`, whose flow reports read setup +5.0 ps at
-SS, hold +2.0 ps at FF and skew 61.3 ps at SS, with no sign-off run yet
-(`runs/index.rst`, note 14). Its power, and its hold against the new
-goal of 6 ps, are not measured.
+table above is its own. Release 1.2 is in progress. Its run (commit
+`dd87a18` from an empty build folder, views and `make signoff
+SIGNOFF_ARGS=--record` at `d41ac9a`, `runs/release_d41ac9a.rst`) meets
+both new goals and every check but one, and is not a release: the gate
+simulation of its final netlist fails the testmode run, because a scan
+shift inside a test-mode reset loaded the reset tree, which was on the
+scan chains. Commit `ff257b4` keeps the reset tree off the chains, and
+its placed netlist passes every gate simulation run. Its full run to a
+final netlist has not been made, so 1.2 is not yet released.
 
+The two releases are compared in the following table. Each figure of
+1.1 is from the sign-off run of commit `046d1b6` (final
+`6_final.6d1d0137946e9774`), and each of 1.2 from the sign-off run of
+commit `d41ac9a` (final `6_final.72d7a655b3e0b76c`), unless the last
+column names an own check.
 
-The design is not signed off. The sign-off run of the release run ended
+| Figure | Limit | 1.1 | 1.2 run | Run |
+|---|---|---|---|---|
+| Hold, worst of func, shift, capture at SS, TT, FF | at least 6 ps | +1.1, +1.5, +2.3 ps | +23.4, +16.5, +8.2 ps | sign-off |
+| Standard-cell power, workload at TT | at most 26.9 mW | 31.6 mW | 25.5 mW | sign-off |
+| Clock, sequential, combinational power | none | 8.66, 10.99, 11.98 mW | 5.62, 8.27, 11.62 mW | sign-off |
+| Power, workload at TT | none | 87.9 mW (estimate) | 81.8 mW (estimate) | sign-off |
+| Setup, func at SS | slack 0 | +5.1 ps | +5.5 ps | sign-off |
+| Skew over every sink, SS and FF | 80 ps | 63.3, 66.5 ps | 57.4, 52.8 ps | `make own-checks` |
+| Port-register skew | 44.4 ps | 25.3 ps | 38.4 ps | sign-off |
+| Idle over full-decode power | 15% | 4.8% | 6.4% (2.19 of 34.23 mW) | `make own-checks` |
+| IR drop | 3% per rail | 0.75% | 0.73% | sign-off |
+| Utilization at floorplan | 53% | 53.04% | 51.94% of the same outline | `make own-checks` |
+| Cells, synthesized and placed | 80,000 planned | 79,729 and 92,198 | 74,790 and 89,089 | sign-off |
+| Mutants, all and control | 26 of 30, 14 of 20 | 24, 16 | 24, 15 | sign-off |
+| Gate simulation | every run passes | 24 of 24 | 23 of 24 (testmode on the final netlist) | sign-off |
+| Hand-off SDC in plain OpenSTA | same port slack as sign-off | not built | 0.0000 ps difference at 164 ports, 9 scenes | `make views` |
+
+Hold in 1.2 keeps 6 ps over the 8 ps uncertainty in the block, since
+the controller's flat timing can read hold inside it 4 to 6 ps worse.
+The flow repairs hold to 15 ps at the tree and 20 ps at route, with 5 ps
+more at the SRAM inputs and 15 ps more at scan_in in flow.sdc alone,
+and the ECO stage trims clock branches under 8 ps
+(`runs/hold_margin_fc3d6d9.rst`, `doc/floorplan.rst` section 8). The
+power fell with the row-state clock gates (design review R18) and the
+clock pads moved to common branch points (`runs/power_fc3d6d9.rst`).
+The outline of 1.1 is kept, so the floorplan checks hold utilization
+to at most 53.5% instead of exactly 53%: the smaller netlist of 1.2
+fills 51.94% of it.
+
+The design is not signed off. The sign-off run of release 1.1 ended
 
     SIGNOFF OPEN alcester_ldpc (not signed off): 27 passed; open: mutants
 
-and every own check passed. One miss stands in `signoff/pending`: the
+and every own check passed. The run of 1.2 at `d41ac9a` ended
+
+    SIGNOFF FAIL alcester_ldpc (not signed off): 26 passed; failed: gatesim; open: mutants
+
+with every own check passing. Its gate-simulation miss stands in
+`signoff/pending` with its cause and the fix of `ff257b4`, which the
+next run must confirm. Release 1.1 has its reset tree on the chains as
+well, and its testmode run passed only because the chain neighbours
+shifted in values that kept the tree asserted. A tester of 1.1 must
+give at least two capture edges with rst_n low after any shift inside
+a test-mode reset (`doc/integration.rst` section 9).
+
+The other miss in `signoff/pending` is mutants: the
 benches catch 24 of 30 drawn mutants against 26 (16 of 20 in control
 logic, which passes). Three attempts from the ports on each of the six
 survivors, listed in the pending row, did not reach them, and the row
@@ -150,7 +199,7 @@ the ASAP7 platform in `$FLOW_HOME/platforms/asap7`.
 | `doc/specification.rst` | code, algorithm, architecture, pipeline, slot, latency, size |
 | `doc/interface.rst` | ports, stream formats, configuration, status, reset, shared resources |
 | `doc/code_tables.rst` | generated base matrix, schedule and slot lengths |
-| `doc/design_review.rst` | review findings R1 to R17 with their tests |
+| `doc/design_review.rst` | review findings R1 to R19 with their tests |
 | `doc/model_checking.rst` | the Murphi models |
 | `doc/floorplan.rst` | floorplan, macros, pins, grid, clock tree, routing and ECO |
 | `doc/integration.rst` | instance, pins, clock, port timing, power, keep-outs, reset, scan, latency |
