@@ -317,9 +317,12 @@ in the colour of its own node.
 6. Placement
 ============
 
-Placement swaps every DFFHQNx1 for SDFHx1, with SE on scan_en and SI
-on the flop's own D net until the chains are stitched, so that the
-flop captures D whichever way scan_en points. It then runs
+Placement swaps every DFFHQNx1 but the six of the reset tree for
+SDFHx1, with SE on scan_en and SI on the flop's own D net until the
+chains are stitched, so that the flop captures D whichever way scan_en
+points. The reset tree stays off the chains, as reset_sync does, so
+that a shift inside a test-mode reset cannot release it (design review
+R19). It then runs
 timing-driven global placement at a target density of 0.60 with one
 site of padding on each side, repair_design, setup repair and detailed
 placement. Timing is taken at the slow corner with ideal clocks, the

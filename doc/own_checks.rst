@@ -170,7 +170,10 @@ specification states none. The count must lie within 50% of it.
 ==============
 
 The scan check proves shift only. Capture, the clock gates' test enable
-in capture mode and the reset bypass are not exercised. Every simulation
+in capture mode and the reset bypass are not exercised. A shift inside
+a reset is exercised only by the bench's testmode run in sign-off's
+gate simulation of the final netlist, which found the reset tree on
+the chains (design review R19). Every simulation
 is without delays, so hold and glitches on the chains are left to timing
 sign-off.
 

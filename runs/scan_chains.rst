@@ -10,7 +10,7 @@ After global placement, ``flow/scan_stitch.tcl`` orders the SDFHx1 flops
 in a serpentine over the die, in 5 um bands that run east-west and
 alternate direction, and cuts the order into eight chains. Chain k runs
 from scan_in[k] to scan_out[k], whose buffer now takes the last flop's QN
-in place of the RTL's tie. The two reset_sync flops stay off the chains.
+in place of the RTL's tie. The two reset_sync flops stay off the chains, and from commit ``ff257b4`` the six reset tree flops too (design review R19).
 repair_design then buffers the chain links with every other net.
 
 2. Result
