@@ -461,7 +461,8 @@ proc restore_guides {net lines} {
     $net clearGuides
     foreach line $lines {
         lassign $line layer via_layer x0 y0 x1 y1 congested
-        odb::dbGuide_create $net [$tech findLayer $layer] [$tech findLayer $via_layer] \
-            [odb::Rect_create $x0 $y0 $x1 $y1] $congested
+        set box [odb::new_Rect $x0 $y0 $x1 $y1]
+        odb::dbGuide_create $net [$tech findLayer $layer] [$tech findLayer $via_layer] $box $congested
+        odb::delete_Rect $box
     }
 }

@@ -1,0 +1,109 @@
+# ----------------------------------------------------------------------------
+# eco_insert_report.tcl : extracted timing and figures of the ECO insertion
+# ----------------------------------------------------------------------------
+
+source flow/setup.tcl
+source flow/corners.tcl
+source flow/eco_figures.tcl
+set_thread_count 4
+open_extracted $build/5_eco_insert.odb $build/5_eco_insert.spef
+check_placement
+
+set figures [timing_figures after]
+report_checks -path_delay max -group_path_count 20 -format end > $reports/5_eco_insert_after_setup.txt
+report_checks -path_delay min -group_path_count 20 -format end > $reports/5_eco_insert_after_hold.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/5_eco_insert_after_electrical.txt
+set figures [dict merge $figures [read_figures $reports/5_eco_insert_edit.txt] \
+    [read_figures $reports/5_eco_insert_splice.txt]]
+
+# Every attempt of the router left its figures, the last one complete.
+set attempts {}
+foreach file [lsort -dictionary [glob -nocomplain $reports/5_eco_insert_route_*.txt]] {
+    lappend attempts [read_figures $file]
+}
+if {![llength $attempts]} {
+    fail "no figures of the router"
+}
+foreach key {violations nets_wired} {
+    if {![dict exists [lindex $attempts end] $key]} {
+        fail "the last router attempt left no $key"
+    }
+}
+
+proc figure {key} {
+    global figures
+    if {![dict exists $figures $key]} {
+        fail "no figure $key"
+    }
+    return [dict get $figures $key]
+}
+
+# ============================================================== report
+set report [open $reports/5_eco_insert.txt w]
+puts $report "ECO insertion on [figure input], hold margin [figure hold_margin_ps] ps"
+puts $report "Timing: flow.sdc, both corners, extracted wires before and after"
+puts $report ""
+foreach {label key} {
+    "slew buffers (repair_design)"           slew_buffers
+    "hold buffers (repair_timing -hold)"     hold_buffers
+    "endpoint hold cells (insert_buffer)"    endpoint_buffers
+    "endpoint cells taken out for setup"     endpoint_refused
+    "cells resized"                          cells_resized
+    "cells swapped in flavour"               cells_swapped
+    "cells moved or resized in place"        cells_moved
+    "legaliser displacement, total, um"      legaliser_total_um
+    "legaliser displacement, max, um"        legaliser_max_um
+    "nets rerouted"                          reroute_nets
+    "  new nets"                             reroute_new
+    "  pins changed"                         reroute_pins
+    "  cell moved or resized"                reroute_moved
+    "  without a wire before"                reroute_unwired
+    "  wire on M1 or M2 over a changed cell" reroute_crossing
+    "nets spliced from the router"           nets_spliced
+    "nets whose wire changed"                nets_changed
+    "nets with the input's wire"             nets_identical
+} {
+    puts $report [format "%-42s %10s" $label [figure $key]]
+}
+puts $report ""
+puts $report [format "%-8s %8s %8s %8s %10s %10s %10s  %s" attempt routed freed held "held, s" "router, s" violations stop]
+foreach attempt $attempts {
+    set stop [expr {[dict exists $attempt router_stop] ? [dict get $attempt router_stop] : "-"}]
+    set violations [expr {[dict exists $attempt violations] ? [dict get $attempt violations] : "-"}]
+    puts $report [format "%-8s %8s %8s %8s %10s %10s %10s  %s" [dict get $attempt attempt] \
+        [dict get $attempt nets_routed] [dict get $attempt nets_freed] [dict get $attempt wires_held] \
+        [dict get $attempt hold_seconds] [dict get $attempt router_seconds] $violations $stop]
+}
+puts $report ""
+puts $report [format "%-30s %10s %10s %10s" "" before session after]
+foreach {label key} {
+    "setup WNS, ps"          setup_wns
+    "setup TNS, ps"          setup_tns
+    "hold WNS, ps"           hold_wns
+    "hold TNS, ps"           hold_tns
+    "slew violators"         slew
+    "capacitance violators"  cap
+    "fanout violators"       fanout
+} {
+    puts $report [format "%-30s %10s %10s %10s" $label [figure before_$key] [figure session_$key] [figure after_$key]]
+}
+puts $report ""
+set route_peak 0
+foreach attempt $attempts {
+    set route_peak [expr {max($route_peak, [dict get $attempt route_peak_mb])}]
+}
+foreach {label value} [list \
+    "peak memory, edit session, MB"    [figure edit_peak_mb] \
+    "peak memory, router session, MB"  $route_peak \
+    "peak memory, splice session, MB"  [figure splice_peak_mb] \
+    "peak memory, timing session, MB"  [peak_memory]] {
+    puts $report [format "%-42s %10s" $label $value]
+}
+close $report
+puts [exec cat $reports/5_eco_insert.txt]
+
+foreach {key what} {after_setup_wns setup after_hold_wns hold} {
+    if {[figure $key] < 0} {
+        puts "WARNING: $what still misses after the ECO insertion, see $reports/5_eco_insert_after_*.txt"
+    }
+}
