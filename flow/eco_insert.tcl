@@ -11,12 +11,13 @@ set input [expr {[info exists ::env(ECO_INSERT_INPUT)] ? $::env(ECO_INSERT_INPUT
 open_extracted $input $build/5_eco_insert_input.spef
 set block [ord::get_db_block]
 
-# Hold margin over the SDC's 8 ps uncertainty. Sign-off needs 6 ps, this
-# two-corner session reads port paths 1.2 ps above a one-corner view (run
-# record Hold Margin of the Release Commit), and the new nets are timed
-# without wire here, which leaves about 2 ps unknown.
+# The hold margin lies over the SDC's 8 ps uncertainty. Sign-off needs
+# 6 ps, this two-corner session reads port paths 1.2 ps above a one-corner
+# view (run record Hold Margin of the Release Commit), and about 2 ps is
+# left for the new nets, which are timed here without wire.
 set margin [expr {[info exists ::env(ECO_INSERT_MARGIN)] ? $::env(ECO_INSERT_MARGIN) : 9}]
 
+# timing before
 set figures [dict create input [file tail $input] hold_margin_ps $margin]
 set figures [dict merge $figures [timing_figures before]]
 report_checks -path_delay max -group_path_count 20 -format end > $reports/5_eco_insert_before_setup.txt
@@ -68,8 +69,7 @@ proc new_cells {} {
 }
 
 # ============================================================== repair
-# Global routing follows the edits, so that the changed nets get guides.
-# The layers and reserves are those of the routing stage.
+# layers and reserves of the routing stage
 set_routing_layers -signal M2-M7 -clock M4-M7
 set_global_routing_layer_adjustment M2 0.50
 set_global_routing_layer_adjustment M3-M7 0.25
@@ -80,7 +80,7 @@ global_route -start_incremental
 repair_design -slew_margin 10 -cap_margin 10
 dict set figures slew_buffers [new_cells]
 
-# HB1 and HB2 are freed for hold repair as in the clock-tree stage.
+# hold cells freed as in the tree stage
 set hold_masters {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R}
 foreach master $hold_masters {
     unset_dont_use [get_lib_cells */$master]
@@ -109,7 +109,7 @@ proc hold_misses {margin} {
     return $pins
 }
 
-# insert_buffer appends a number to the names that it is given.
+# insert_buffer appends a number to the names it is given.
 set endpoint_cells {}
 set endpoint_refused 0
 foreach pin [hold_misses $margin] {
@@ -142,6 +142,7 @@ foreach cell $endpoint_cells {
 }
 close $listing
 
+# resized and swapped cells
 set resized 0
 set swapped 0
 foreach inst [$block getInsts] {
@@ -160,19 +161,19 @@ dict set figures cells_swapped $swapped
 set figures [dict merge $figures [timing_figures session]]
 
 # ============================================================== legalise
-# Only new and resized cells may move: every other placed cell is locked
-# around the legalisation and gets its own status back after it.
-set held {}
+# Every unchanged placed cell is locked around the legalisation, so that
+# only new and resized cells move.
+set locked {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
     if {[dict exists $placed_cells $name] && [dict get $placed_cells $name] eq [footprint $inst]
             && [$inst getPlacementStatus] eq "PLACED"} {
         $inst setPlacementStatus LOCKED
-        lappend held $inst
+        lappend locked $inst
     }
 }
 tee -variable legaliser_log "detailed_placement"
-foreach inst $held {
+foreach inst $locked {
     $inst setPlacementStatus PLACED
 }
 check_placement
@@ -188,6 +189,7 @@ foreach {label key} {total legaliser_total_um max legaliser_max_um} {
 # moved or changed outline, or when it had no wire. Wires of other nets on
 # M1 or M2 over a new or moved cell are rerouted as well, since they would
 # block that cell's pins.
+# changed cells
 set changed_cells [dict create]
 set regions {}
 foreach inst [$block getInsts] {
@@ -199,6 +201,7 @@ foreach inst [$block getInsts] {
 }
 dict set figures cells_moved [expr {[dict size $changed_cells] - [new_cells]}]
 
+# changed nets
 set reroute [dict create]
 foreach net [$block getNets] {
     if {[$net isSpecial] || [$net getITermCount] + [$net getBTermCount] < 2} {
@@ -220,6 +223,7 @@ foreach net [$block getNets] {
         }
     }
 }
+# wires over changed cells
 foreach net [$block getNets] {
     if {[$net isSpecial] || [$net getWire] eq "NULL" || [dict exists $reroute [$net getName]]} {
         continue
@@ -239,6 +243,7 @@ foreach reason {new pins moved unwired crossing} {
 }
 dict set figures reroute_nets [dict size $reroute]
 
+# guides of the changed nets
 global_route -end_incremental -allow_congestion \
     -congestion_report_file $reports/5_eco_insert_congestion.rpt
 

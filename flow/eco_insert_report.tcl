@@ -50,7 +50,7 @@ foreach {label key} {
     "endpoint cells taken out for setup"     endpoint_refused
     "cells resized"                          cells_resized
     "cells swapped in flavour"               cells_swapped
-    "cells moved or resized in place"        cells_moved
+    "existing cells moved or reshaped"        cells_moved
     "legaliser displacement, total, um"      legaliser_total_um
     "legaliser displacement, max, um"        legaliser_max_um
     "nets rerouted"                          reroute_nets

@@ -2,19 +2,20 @@
 # eco_insert_route.tcl : detailed route of the ECO nets alone, from DEF
 # ----------------------------------------------------------------------------
 
-# The router's first pass visits every tile that holds a routed net, and
-# on the whole routed block that took 45 minutes and 35 GB (run record
-# ECO: Hold and Slew Cells on the Routed Block). Here every net that keeps
-# its wire is made special, with its shapes as special boxes, so that the
-# router treats it as fixed metal and routes the ECO nets alone. The
-# session starts from the DEF, since the same conversion on a database
-# read from .odb was seen to crash the router.
+# On the whole routed block the router's first pass built a worker for
+# every tile and took 45 minutes and 35 GB (run record ECO: Hold and Slew
+# Cells on the Routed Block, section 5). Here every net that keeps its wire
+# is made special, with the wire's shapes as special boxes, so that the
+# router takes it for fixed metal and routes the listed nets alone. The
+# session reads the DEF, since the same conversion on a database read from
+# .odb crashes the router (sign-off help on closing, section ECOs).
 source flow/setup.tcl
 source flow/eco_wires.tcl
 source flow/eco_figures.tcl
 set_thread_count 4
 set attempt [expr {[info exists ::env(ECO_INSERT_ATTEMPT)] ? $::env(ECO_INSERT_ATTEMPT) : 1}]
 
+# layout views only
 read_lef $platform/lef/asap7_tech_1x_201209.lef
 foreach lef $cell_lefs {
     read_lef $lef
@@ -43,7 +44,6 @@ dict for {name reason} $route {
 
 # A pin that the router found without an access point (DRT-1231) frees
 # every net on its cell and every wire on M1 or M2 over the cell.
-set freed_cells [dict create]
 set regions {}
 if {[file exists $build/5_eco_insert_freed.txt]} {
     set channel [open $build/5_eco_insert_freed.txt]
@@ -53,7 +53,6 @@ if {[file exists $build/5_eco_insert_freed.txt]} {
             fail "DRT-1231 named $pin, which is no cell pin"
         }
         set inst [$iterm getInst]
-        dict set freed_cells [$inst getName] 1
         lappend regions [inst_region $inst 0]
         foreach iterm [$inst getITerms] {
             set net [$iterm getNet]
@@ -90,6 +89,7 @@ foreach net [$block getNets] {
 }
 set hold_seconds [expr {[clock seconds] - $started}]
 
+# guides of the nets to route
 set guides [read_guides_of $build/5_eco_insert_guides.txt $route]
 dict for {name reason} $route {
     set net [$block findNet $name]
@@ -134,6 +134,7 @@ set markers [regexp -all -line {^\s*violation type:} [read $channel]]
 close $channel
 dict set figures violations $markers
 
+# new wires for the splice
 set decoder [odb::dbWireDecoder]
 set channel [open $build/5_eco_insert_wires.txt w]
 set wired 0
