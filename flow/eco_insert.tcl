@@ -136,7 +136,7 @@ foreach pin [hold_misses $margin] {
 }
 dict set figures endpoint_buffers [llength $endpoint_cells]
 dict set figures endpoint_refused $endpoint_refused
-set listing [open $reports/5_eco_insert_endpoint_cells.txt w]
+set listing [open_generated $reports/5_eco_insert_endpoint_cells.txt]
 foreach cell $endpoint_cells {
     puts $listing [format "%-20s %-60s %s" {*}$cell]
 }
@@ -259,7 +259,7 @@ if {$unguided} {
 }
 
 # ============================================================== hand-off
-set listing [open $build/5_eco_insert_nets.txt w]
+set listing [open_generated $build/5_eco_insert_nets.txt]
 dict for {name reason} $reroute {
     puts $listing [list $name $reason]
 }

@@ -39,7 +39,7 @@ proc figure {key} {
 }
 
 # ============================================================== report
-set report [open $reports/5_eco_insert.txt w]
+set report [open_generated $reports/5_eco_insert.txt]
 puts $report "ECO insertion on [figure input], hold margin [figure hold_margin_ps] ps"
 puts $report "Timing: flow.sdc, both corners, extracted wires before and after"
 puts $report ""

@@ -30,6 +30,9 @@ set block [ord::get_db_block]
 set route [dict create]
 set channel [open $build/5_eco_insert_nets.txt]
 while {[gets $channel line] >= 0} {
+    if {[string index $line 0] eq "#"} {
+        continue
+    }
     if {[llength $line] != 2} {
         fail "5_eco_insert_nets.txt: unparsed line: $line"
     }
@@ -136,7 +139,7 @@ dict set figures violations $markers
 
 # new wires for the splice
 set decoder [odb::dbWireDecoder]
-set channel [open $build/5_eco_insert_wires.txt w]
+set channel [open_generated $build/5_eco_insert_wires.txt]
 set wired 0
 dict for {name reason} $route {
     set net [$block findNet $name]

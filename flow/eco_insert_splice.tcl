@@ -53,6 +53,9 @@ foreach name [lsort -unique [concat [dict keys $before] [dict keys $after]]] {
 set unwired {}
 set channel [open $build/5_eco_insert_nets.txt]
 while {[gets $channel line] >= 0} {
+    if {[string index $line 0] eq "#"} {
+        continue
+    }
     lassign $line name reason
     if {$reason ne "unwired" && ![dict exists $after $name]} {
         lappend unwired $name
@@ -60,7 +63,7 @@ while {[gets $channel line] >= 0} {
 }
 close $channel
 
-set listing [open $reports/5_eco_insert_changed_nets.txt w]
+set listing [open_generated $reports/5_eco_insert_changed_nets.txt]
 puts $listing [join $changed "\n"]
 close $listing
 foreach name [lrange $kept_differs 0 9] {

@@ -201,7 +201,7 @@ proc wire_prints {} {
 }
 
 proc write_prints {file prints} {
-    set channel [open $file w]
+    set channel [open_generated $file]
     dict for {name print} $prints {
         puts $channel [list $name $print]
     }
@@ -212,6 +212,9 @@ proc read_prints {file} {
     set prints [dict create]
     set channel [open $file]
     while {[gets $channel line] >= 0} {
+        if {[string index $line 0] eq "#"} {
+            continue
+        }
         if {[llength $line] != 2} {
             fail "$file: unparsed line: $line"
         }
@@ -343,6 +346,9 @@ proc read_dump {file} {
     set channel [open $file]
     set name ""
     while {[gets $channel line] >= 0} {
+        if {[string index $line 0] eq "#"} {
+            continue
+        }
         set step [lindex $line 0]
         if {$step eq "net" && [llength $line] == 3 && $name eq ""} {
             lassign $line step name print
@@ -429,7 +435,7 @@ proc replay_wire {net steps} {
 
 # ============================================================== guides
 proc write_guides_of {file} {
-    set channel [open $file w]
+    set channel [open_generated $file]
     foreach net [[ord::get_db_block] getNets] {
         foreach guide [$net getGuides] {
             set box [$guide getBox]
@@ -445,6 +451,9 @@ proc read_guides_of {file wanted} {
     set guides [dict create]
     set channel [open $file]
     while {[gets $channel line] >= 0} {
+        if {[string index $line 0] eq "#"} {
+            continue
+        }
         if {[llength $line] != 8} {
             fail "$file: unparsed line: $line"
         }
