@@ -266,15 +266,25 @@ proc inst_region {inst bloat} {
 
 # ============================================================== held wires
 # A held net becomes special, with every shape of its wire as a special
-# box, so that the router sees it as fixed metal and never visits it.
+# box, so that the router sees it as fixed metal and never visits it. The
+# router extends a box of shape type NONE by half its width at both ends,
+# so the boxes are COREWIRE, which it takes as they are. It also refuses a
+# box that is odd in both directions, which is laid as two boxes one unit
+# narrower, overlapping but for one unit at either side.
 proc hold_as_special {net shapes} {
     set swire [odb::dbSWire_create $net ROUTED]
     foreach shape $shapes {
         lassign $shape kind object
-        if {$kind eq "rect"} {
-            odb::dbSBox_create $swire $object {*}[lrange $shape 2 5] NONE
+        if {$kind eq "via"} {
+            odb::dbSBox_create $swire $object {*}[lrange $shape 2 3] COREWIRE
+            continue
+        }
+        lassign [lrange $shape 2 5] x0 y0 x1 y1
+        if {($x1 - $x0) % 2 && ($y1 - $y0) % 2} {
+            odb::dbSBox_create $swire $object $x0 $y0 [expr {$x1 - 1}] $y1 COREWIRE
+            odb::dbSBox_create $swire $object [expr {$x0 + 1}] $y0 $x1 $y1 COREWIRE
         } else {
-            odb::dbSBox_create $swire $object {*}[lrange $shape 2 3] NONE
+            odb::dbSBox_create $swire $object $x0 $y0 $x1 $y1 COREWIRE
         }
     }
     odb::dbWire_destroy [$net getWire]
