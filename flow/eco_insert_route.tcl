@@ -3,8 +3,8 @@
 # ----------------------------------------------------------------------------
 
 # On the whole routed block the router's first pass built a worker for
-# every tile and took 45 minutes and 35 GB (run record ECO: Hold and Slew
-# Cells on the Routed Block, section 5). Here every net that keeps its wire
+# every tile and took 45 minutes and 35 GB (run record ECO Insertion on the
+# Routed Block, section Earlier Attempt). Here every net that keeps its wire
 # is made special, with the wire's shapes as special boxes, so that the
 # router takes it for fixed metal and routes the listed nets alone. The
 # session reads the DEF, since the same conversion on a database read from

@@ -137,11 +137,12 @@ $(FINAL_STAMP): $(ECO_STAMP) $(call flow_missing,6_final.gds)
 
 # ================================================================ ECO insertion
 # New and resized cells on the routed database, with only their nets
-# rerouted (flow/eco_insert.tcl, run record eco_insert.rst). The target is
-# no input of the final stage, which keeps reading 5_eco.odb. It reads
-# 5_eco.odb, or the database given as ECO_INSERT_DB, which then needs no
-# flow stage. A router attempt that stops on a pin without access point
-# (DRT-1231) frees that cell's nets for the next one, at most three times.
+# rerouted (flow/eco_insert.tcl, run record ECO Insertion on the Routed
+# Block). The target is no input of the final stage, which keeps reading
+# 5_eco.odb. It reads 5_eco.odb, or the database given as ECO_INSERT_DB,
+# which then needs no flow stage. A router attempt that stops on a pin
+# without access point (DRT-1231) frees that cell's nets for the next one,
+# at most three times.
 ECO_INSERT_DB     ?=
 ECO_INSERT_INPUT  := $(or $(ECO_INSERT_DB),$(FLOW_BUILD)/5_eco.odb)
 ECO_INSERT_MARGIN ?= 9
