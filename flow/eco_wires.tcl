@@ -48,11 +48,7 @@ proc wire_shapes {wire {check 0}} {
                 set half_width [expr {[$layer getWidth] >> 1}]
             }
             3 {
-                if {$opcode & 0x80} {
-                    set rule [odb::dbTechLayerRule_getTechLayerRule $block $operand]
-                } else {
-                    set rule [odb::dbTechLayerRule_getTechLayerRule $tech $operand]
-                }
+                set rule [layer_rule [expr {$opcode & 0x80 ? "block" : "tech"}] $operand]
                 set half_width [expr {[$rule getWidth] >> 1}]
                 set has_width 1
             }
@@ -172,6 +168,31 @@ proc wire_shapes {wire {check 0}} {
         }
     }
     return $shapes
+}
+
+# Tcl cannot pick between the two getTechLayerRule functions, so a wire's
+# rule is found by its id among the layer rules of every non-default rule.
+set layer_rules [dict create]
+
+proc layer_rule {owner id} {
+    global layer_rules
+    if {![dict size $layer_rules]} {
+        set tech [ord::get_db_tech]
+        foreach {kind ndrs} [list block [[ord::get_db_block] getNonDefaultRules] tech [$tech getNonDefaultRules]] {
+            foreach ndr $ndrs {
+                foreach layer [$tech getLayers] {
+                    set rule [$ndr getLayerRule $layer]
+                    if {$rule ne "NULL"} {
+                        dict set layer_rules "$kind [$rule getId]" $rule
+                    }
+                }
+            }
+        }
+    }
+    if {![dict exists $layer_rules "$owner $id"]} {
+        fail "no $owner layer rule $id"
+    }
+    return [dict get $layer_rules "$owner $id"]
 }
 
 # Shapes by layer and via name, sorted, so that two databases compare.
