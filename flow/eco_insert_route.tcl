@@ -111,12 +111,11 @@ set figures [dict create attempt $attempt nets_routed [dict size $route] \
     nets_freed [llength [lsearch -all [dict values $route] freed]] wires_held $held hold_seconds $hold_seconds]
 set drc $reports/5_eco_insert_drc.rpt
 file delete $drc
+set_routing_layers -signal M2-M7 -clock M4-M7
 set started [clock milliseconds]
 set stopped [catch {
     detailed_route \
         -output_drc $drc \
-        -bottom_routing_layer M2 \
-        -top_routing_layer M7 \
         -droute_end_iter 64 \
         -verbose 1
 } message]
