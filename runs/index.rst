@@ -200,8 +200,8 @@ The runs that decided something have a record of their own:
 * ``release_d41ac9a.rst``: the run of release 1.2 from an empty build
   folder, its sign-off, hold by class, power by group, and the test-mode
   gate simulation miss with its fix.
-* ``eco_insert.rst``: the ECO stage with inserted cells and rerouting,
-  stopped in the router, which visits every tile of the die.
+* ``eco_insert.rst``: the ECO insertion (``make eco-insert``), which
+  reroutes the touched nets with every other wire held as special.
 * ``eco_incremental.rst``: the ECO stage with new cells and rerouting
   of the touched nets, stopped in the router's first pass. S marks the
   ECO session's timing before the new wires were drawn.
