@@ -16,7 +16,8 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/
 set figures [dict merge $figures [read_figures $reports/5_eco_insert_edit.txt] \
     [read_figures $reports/5_eco_insert_splice.txt]]
 
-# Every attempt of the router left its figures, the last one complete.
+# Every router attempt left its figures, and the last attempt of each
+# window is complete.
 set attempts {}
 foreach file [lsort -dictionary [glob -nocomplain $reports/5_eco_insert_route_*.txt]] {
     lappend attempts [read_figures $file]
@@ -24,9 +25,15 @@ foreach file [lsort -dictionary [glob -nocomplain $reports/5_eco_insert_route_*.
 if {![llength $attempts]} {
     fail "no figures of the router"
 }
-foreach key {violations nets_wired} {
-    if {![dict exists [lindex $attempts end] $key]} {
-        fail "the last router attempt left no $key"
+set last [dict create]
+foreach attempt $attempts {
+    dict set last [dict get $attempt window] $attempt
+}
+dict for {window attempt} $last {
+    foreach key {violations nets_wired nets_left} {
+        if {![dict exists $attempt $key]} {
+            fail "the last router attempt of window $window left no $key"
+        }
     }
 }
 
@@ -66,13 +73,19 @@ foreach {label key} {
     puts $report [format "%-42s %10s" $label [figure $key]]
 }
 puts $report ""
-puts $report [format "%-8s %8s %8s %8s %10s %10s %10s  %s" attempt routed freed held "held, s" "router, s" violations stop]
+puts $report [format "%-7s %-8s %-12s %7s %6s %6s %8s %8s %10s %10s  %s" window attempt "size, um" routed freed left \
+    held "held, s" "router, s" violations stop]
 foreach attempt $attempts {
+    set cells {}
+    foreach key {violations nets_left} {
+        lappend cells [expr {[dict exists $attempt $key] ? [dict get $attempt $key] : "-"}]
+    }
+    lassign $cells violations left
     set stop [expr {[dict exists $attempt router_stop] ? [dict get $attempt router_stop] : "-"}]
-    set violations [expr {[dict exists $attempt violations] ? [dict get $attempt violations] : "-"}]
-    puts $report [format "%-8s %8s %8s %8s %10s %10s %10s  %s" [dict get $attempt attempt] \
-        [dict get $attempt nets_routed] [dict get $attempt nets_freed] [dict get $attempt wires_held] \
-        [dict get $attempt hold_seconds] [dict get $attempt router_seconds] $violations $stop]
+    puts $report [format "%-7s %-8s %-12s %7s %6s %6s %8s %8s %10s %10s  %s" [dict get $attempt window] \
+        [dict get $attempt attempt] [dict get $attempt window_um] [dict get $attempt nets_routed] \
+        [dict get $attempt nets_freed] $left [dict get $attempt wires_held] [dict get $attempt hold_seconds] \
+        [dict get $attempt router_seconds] $violations $stop]
 }
 puts $report ""
 puts $report [format "%-30s %10s %10s %10s" "" before session after]

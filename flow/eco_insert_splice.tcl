@@ -10,9 +10,21 @@ read_db $build/5_eco_insert_edit.odb
 set block [ord::get_db_block]
 
 # ============================================================== splice
-# Each routed net's wire is encoded again from the router's steps, and its
-# shapes must then match those that the router's session wrote.
-set wires [read_dump $build/5_eco_insert_wires.txt]
+# Each routed net's wire is encoded again from the steps of the window that
+# routed it, and its shapes must then match those that the router wrote.
+set wires [dict create]
+set files [lsort -dictionary [glob -nocomplain $build/5_eco_insert_wires_*.txt]]
+if {![llength $files]} {
+    fail "no new wires from the router"
+}
+foreach file $files {
+    dict for {name wire} [read_dump $file] {
+        if {[dict exists $wires $name]} {
+            fail "$name was routed in two windows"
+        }
+        dict set wires $name $wire
+    }
+}
 set mismatched 0
 dict for {name wire} $wires {
     lassign $wire print steps

@@ -279,6 +279,79 @@ proc shapes_cross {shapes regions} {
     return 0
 }
 
+proc shape_box {shape} {
+    lassign $shape kind object
+    if {$kind eq "rect"} {
+        return [lrange $shape 2 5]
+    }
+    lassign $shape kind via x y
+    set box [$via getBBox]
+    return [list [expr {$x + [$box xMin]}] [expr {$y + [$box yMin]}] [expr {$x + [$box xMax]}] [expr {$y + [$box yMax]}]]
+}
+
+proc bbox_of {object} {
+    set box [$object getBBox]
+    return [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+
+proc merged_box {boxes} {
+    lassign [lindex $boxes 0] x0 y0 x1 y1
+    foreach box $boxes {
+        lassign $box a b c d
+        set x0 [expr {min($x0, $a)}]
+        set y0 [expr {min($y0, $b)}]
+        set x1 [expr {max($x1, $c)}]
+        set y1 [expr {max($y1, $d)}]
+    }
+    return [list $x0 $y0 $x1 $y1]
+}
+
+proc box_within {box window {margin 0}} {
+    lassign $box x0 y0 x1 y1
+    lassign $window a b c d
+    return [expr {$x0 >= $a + $margin && $y0 >= $b + $margin && $x1 <= $c - $margin && $y1 <= $d - $margin}]
+}
+
+proc clip_box {box window} {
+    lassign $box x0 y0 x1 y1
+    lassign $window a b c d
+    set x0 [expr {max($x0, $a)}]
+    set y0 [expr {max($y0, $b)}]
+    set x1 [expr {min($x1, $c)}]
+    set y1 [expr {min($y1, $d)}]
+    if {$x0 >= $x1 || $y0 >= $y1} {
+        return ""
+    }
+    return [list $x0 $y0 $x1 $y1]
+}
+
+# Names of the nets whose span lies the margin inside the window, or at
+# most at the die's edge where the window meets it.
+proc nets_inside {spans window die margin} {
+    lassign $window a b c d
+    lassign $die e f g h
+    set inner [list [expr {$a == $e ? $a : $a + $margin}] [expr {$b == $f ? $b : $b + $margin}] \
+        [expr {$c == $g ? $c : $c - $margin}] [expr {$d == $h ? $d : $d - $margin}]]
+    set names {}
+    dict for {name span} $spans {
+        if {[box_within $span $inner]} {
+            lappend names $name
+        }
+    }
+    return $names
+}
+
+# A window on the GCell grid, clamped to the die; a side within a GCell of
+# the die's edge takes the edge.
+proc window_box {x0 y0 x1 y1 die step} {
+    lassign $die e f g h
+    set x0 [expr {max($x0, $e)}]
+    set y0 [expr {max($y0, $f)}]
+    set x1 [expr {$x1 > $g - $step ? $g : $x1}]
+    set y1 [expr {$y1 > $h - $step ? $h : $y1}]
+    return [list $x0 $y0 $x1 $y1]
+}
+
 proc inst_region {inst bloat} {
     set box [$inst getBBox]
     return [list [expr {[$box xMin] - $bloat}] [expr {[$box yMin] - $bloat}] \

@@ -140,16 +140,18 @@ $(FINAL_STAMP): $(ECO_STAMP) $(call flow_missing,6_final.gds)
 # rerouted (flow/eco_insert.tcl, run record ECO Insertion on the Routed
 # Block). The target is no input of the final stage, which keeps reading
 # 5_eco.odb. It reads 5_eco.odb, or the database given as ECO_INSERT_DB,
-# which then needs no flow stage. A router attempt that stops on a pin
-# without access point (DRT-1231) frees that cell's nets for the next one,
-# at most three times.
+# which then needs no flow stage. The router runs in windows of the die,
+# one session each, until every net is routed. An attempt that stops on a
+# pin without access point (DRT-1231) frees that cell's nets for the next
+# one, at most three times a window.
 ECO_INSERT_DB     ?=
 ECO_INSERT_INPUT  := $(or $(ECO_INSERT_DB),$(FLOW_BUILD)/5_eco.odb)
 ECO_INSERT_MARGIN ?= 9
+ECO_INSERT_WINDOWS ?= 12
 OPENROAD_ECO      := openroad -no_init -no_splash -threads 4 -exit
 ECO_INSERT_FILES  := 5_eco_insert.odb 5_eco_insert.spef 5_eco_insert_input.spef 5_eco_insert_edit.odb \
                      5_eco_insert_edit.def 5_eco_insert_nets.txt 5_eco_insert_guides.txt \
-                     5_eco_insert_input_prints.txt 5_eco_insert_wires.txt 5_eco_insert_freed.txt
+                     5_eco_insert_input_prints.txt 5_eco_insert_wires_*.txt 5_eco_insert_freed.txt
 
 .PHONY: eco-insert
 
@@ -163,12 +165,17 @@ eco-insert: $(if $(ECO_INSERT_DB),,$(ECO_STAMP))
 	    $(OPENROAD_ECO) flow/eco_insert.tcl > $(FLOW_LOGS)/5_eco_insert.log 2>&1 || \
 	    { tail -40 $(FLOW_LOGS)/5_eco_insert.log; false; }
 	touch $(FLOW_BUILD)/5_eco_insert_freed.txt
-	for attempt in 1 2 3 4; do \
-	    log=$(FLOW_LOGS)/5_eco_insert_route_$$attempt.log; \
-	    ECO_INSERT_ATTEMPT=$$attempt $(OPENROAD_ECO) flow/eco_insert_route.tcl > $$log 2>&1 && break; \
-	    pins=$$(sed -n 's/.*DRT-1231\] Pin \(.*\) does not have access point.*/\1/p' $$log); \
-	    if [ -z "$$pins" ] || [ $$attempt -eq 4 ]; then tail -40 $$log; exit 1; fi; \
-	    echo "$$pins" >> $(FLOW_BUILD)/5_eco_insert_freed.txt; \
+	for window in $$(seq 1 $(ECO_INSERT_WINDOWS)); do \
+	    for attempt in 1 2 3 4; do \
+	        log=$(FLOW_LOGS)/5_eco_insert_route_$${window}_$$attempt.log; \
+	        ECO_INSERT_WINDOW=$$window ECO_INSERT_ATTEMPT=$$attempt \
+	            $(OPENROAD_ECO) flow/eco_insert_route.tcl > $$log 2>&1 && break; \
+	        pins=$$(sed -n 's/.*DRT-1231\] Pin \(.*\) does not have access point.*/\1/p' $$log); \
+	        if [ -z "$$pins" ] || [ $$attempt -eq 4 ]; then tail -40 $$log; exit 1; fi; \
+	        echo "$$pins" >> $(FLOW_BUILD)/5_eco_insert_freed.txt; \
+	    done; \
+	    grep -q '^nets_left  *0$$' $(FLOW_BUILD)/reports/5_eco_insert_route_$${window}_$$attempt.txt && break; \
+	    if [ $$window -eq $(ECO_INSERT_WINDOWS) ]; then echo "nets left after $$window windows"; exit 1; fi; \
 	done
 	$(OPENROAD_ECO) flow/eco_insert_splice.tcl > $(FLOW_LOGS)/5_eco_insert_splice.log 2>&1 || \
 	    { tail -40 $(FLOW_LOGS)/5_eco_insert_splice.log; false; }
