@@ -19,7 +19,8 @@ Script                            Reads                               Writes
 ``flow/eco_insert_extract.tcl``   input database                      its SPEF
 ``flow/eco_insert.tcl``           input database and its SPEF         edit database and DEF, nets to
                                                                       reroute, guides, wire prints
-``flow/eco_insert_route.tcl``     DEF, nets to reroute, guides        new wires, router figures
+``flow/eco_insert_route.tcl``     DEF, nets to reroute, guides,       new wires and router figures of
+                                  wires of earlier windows            one window
 ``flow/eco_insert_splice.tcl``    edit database, new wires            ``5_eco_insert.odb``
 ``flow/eco_insert_extract.tcl``   ``5_eco_insert.odb``                ``5_eco_insert.spef``
 ``flow/eco_insert_report.tcl``    ``5_eco_insert.odb`` and its SPEF   ``reports/5_eco_insert.txt``
@@ -94,38 +95,67 @@ unit narrower. The edit session leaves the placement blockages out of
 the DEF, since the writer gives them both SOFT and PARTIAL and the
 reader refuses that.
 
-The nets to reroute get their guides back from the edit session's
+The router's first pass builds a worker for every tile of the die,
+whatever it routes, and on the whole die it held 12.9 GB at a fifth of
+the pass (section 7). Each session therefore routes one window of the
+die. A net's span covers its guides, its cells and its pins. The window
+lies on the GCell grid and takes one of the shapes in the following
+table, where it holds the most spans 3 um inside its edges (or at most
+at the die's edge), the smaller shape on a tie. If no span fits, the
+window grows to the first net left.
+
+===========  ==================  ================
+GCells       Size                Share of the die
+===========  ==================  ================
+126 x 126    71.8 x 71.8 um      12.5%
+180 x 180    102.6 x 102.6 um    26%
+250 x 126    142.5 x 71.8 um     25%
+126 x 254    71.8 x 144.7 um     25%
+250 x 254    142.5 x 144.7 um    50%
+===========  ==================  ================
+
+The die area and GCell grid are set to the window. Cells, pins and rows
+not wholly inside it are removed, supply boxes and held wires are
+clipped to it, and the nets to route in later windows are made special
+without shapes. The wires of earlier windows are replayed into the
+session first and held like every other. The session never writes its
+database, so nothing that it cuts reaches the ECO database.
+
+The nets of the window get their guides back from the edit session's
 global route, and ``detailed_route`` runs with the routing stage's
-layers for at most 64 iterations. When it stops with DRT-1231, the make
-target adds the named pin to ``5_eco_insert_freed.txt`` and starts the
-session again. Every net on that pin's cell, and every kept wire on M1
-or M2 over the cell, is then rerouted as well. There are at most four
-attempts.
+layers for at most 64 iterations. The make target runs windows until no
+net is left, at most ``ECO_INSERT_WINDOWS`` (12). When a session stops
+with DRT-1231, the make target adds the named pin to
+``5_eco_insert_freed.txt`` and runs the window again. Every net on that
+pin's cell, and every kept wire on M1 or M2 over the cell, is then
+rerouted as well. There are at most four attempts a window.
 
 5. Splice and checks
 ====================
 
-The router's session writes each new wire as the encoder steps that
-made it, with layers, vias and rules by name, and with a print of its
-shapes. The splice session replays those steps into the edit database
+Each window writes its new wires as the encoder steps that made them,
+with layers, vias and rules by name, and with a print of their shapes.
+The splice session replays those steps into the edit database
 and writes ``5_eco_insert.odb``. The wires are spliced into the
 database, not into a DEF, so the database keeps all that a DEF does not
 carry. A print is a checksum over a net's sorted shapes, each with its
 layer and rectangle or its via and origin, patch rectangles included.
 The stage fails on any of the following:
 
-* a spliced wire whose print differs from the router's,
+* a spliced wire whose print differs from the router's, or a net
+  routed in two windows,
 * a net outside the rerouted set whose print differs from the input
   database's,
 * a rerouted net that had a wire, or is new, and has none after,
 * any marker in the router's report, or no report,
-* a router stop other than DRT-1231, or a fourth DRT-1231 stop,
+* a router stop other than DRT-1231, a fourth DRT-1231 stop in a
+  window, or nets left after the last window,
 * a missing figure, or a line of a hand-off file that does not parse,
 * an extraction that writes no SPEF.
 
 The report lists cells inserted and resized, nets rerouted by reason,
 the count of nets whose wire changed and of nets with the input's wire,
-the router's time and violations for each attempt, setup and hold WNS
+the router's window, time and violations for each attempt, setup and hold WNS
 and TNS and the slew, capacitance and fanout violators before the
 edits, in the edit session and after the new wires are extracted, and
 each session's peak memory.
@@ -159,7 +189,7 @@ File                                           Content
 ``5_eco_insert.odb``                           ECO database with the new wires
 ``5_eco_insert.spef``                          its extraction
 ``reports/5_eco_insert.txt``                   the stage's figures
-``reports/5_eco_insert_drc.rpt``               router report of the last attempt
+``reports/5_eco_insert_drc_N.rpt``             router report of window N
 ``reports/5_eco_insert_changed_nets.txt``      nets whose wire changed
 ``reports/5_eco_insert_endpoint_cells.txt``    endpoint hold cells and their pins
 ``logs/5_eco_insert*.log``                     one log for each session and attempt
@@ -168,51 +198,110 @@ File                                           Content
 7. Runs
 =======
 
-Both runs read copies of the routed database ``5_route.37579172ac0acad7``
-of the run of commit ``dd87a18``, or of its ECO stage
-``5_eco.a7d55977c6e6747e``, on four threads. The run on ``5_route.odb``
-took a hold margin of 15 ps, so that the repair would insert many
-cells. The run on ``5_eco.odb`` took the stage's 9 ps, under which the
-ECO stage's database still had 13 hold endpoints. The timing columns are
-the edit session's, on the input's extraction with the new nets timed
-without wire. Their figures are listed in the following table.
+7.1 ECO stage database
+----------------------
 
-======================================  =====================  =====================
-Figure                                  5_route, 15 ps         5_eco, 9 ps
-======================================  =====================  =====================
-Slew buffers (RSZ-0038, at 288 ps)      12                     11
-Cells resized (RSZ-0039)                1                      1
-Hold endpoints found (RSZ-0046)         236                    13
-Hold buffers inserted (RSZ-0032)        237                    13
-Endpoint hold cells (insert_buffer)     0                      0
-Legaliser displacement, total and max   284.6 um, 19.5 um      167.2 um, 14.6 um
-Nets rerouted                           817                    73
-  new                                   249                    24
-  pins changed                          240                    23
-  cell moved or resized                 1                      2
-  wire over a changed cell              327                    24
-Setup WNS before and in session         -18.6 to -18.6 ps      +4.8 to +4.8 ps
-Setup TNS before and in session         -22.2 to -18.6 ps      0 to 0 ps
-Hold WNS before and in session          -2.1 to +15.0 ps       +4.5 to +9.0 ps
-Slew violators at 320 ps                0 to 0                 0 to 0
-Extraction                              0.5 min                0.5 min
-Edit session                            6.0 min, 5,175 MB      3.7 min, 5,170 MB
-Router session to its first pass        5.5 min                not run
-Router first pass                       stopped at 20%         not run
-======================================  =====================  =====================
+The stage read a copy of ``5_eco.a7d55977c6e6747e``, the ECO stage of
+the run of commit ``dd87a18``, at the stage's 9 ps margin, under which
+that database still had 13 hold endpoints. The extraction and the edit
+session ran from ``make eco-insert``. The windows, the splice, the
+extraction and the report ran from the same recipe once two faults of
+the router's session had been mended (a ``dbSBox`` has no ``getBBox``,
+and a window that grows to a net at the die's edge held no net). Windows
+1 to 7 were chosen from the 126 GCell square alone, and windows 8 and 9
+from all five shapes of section 4. The report's figures are listed in
+the following table. The after column is timed on a fresh extraction of
+``5_eco_insert.odb``.
 
-The router's session was run five times on the 817 nets of the first
-run. Each took about five minutes from its start to the router's first
-pass, of which pin access (4,564 pins, 358 patterns) took four, and
-track assignment took 11,028 wires against 688,400 in the full route of
-the same run.
-The first pass found no violation while it ran, but its memory rose with
-the share of the die that it had covered. The sessions are listed in
-the following table.
+======================================  ==========  ==========  ==========
+Figure                                  Before      Session     After
+======================================  ==========  ==========  ==========
+Setup WNS, flow.sdc, both corners       +4.8 ps     +4.8 ps     +4.8 ps
+Setup TNS                               0           0           0
+Hold WNS, flow.sdc, both corners        +4.5 ps     +9.0 ps     +9.0 ps
+Hold TNS                                0           0           0
+Slew violators at 320 ps                0           0           0
+Capacitance and fanout violators        0           0           0
+======================================  ==========  ==========  ==========
 
-=====  ==========================================  =================  =================  ==========================
+The edits and the reroute are listed in the following table.
+
+======================================  ==================
+Figure                                  Value
+======================================  ==================
+Slew buffers (RSZ-0038, at 288 ps)      11
+Cells resized (RSZ-0039)                1
+Hold endpoints found (RSZ-0046)         13
+Hold buffers inserted (RSZ-0032)        13
+Endpoint hold cells (insert_buffer)     0
+Legaliser displacement, total and max   167.2 um, 14.6 um
+Nets rerouted                           73
+Nets spliced                            73
+Nets whose wire changed                 72
+Nets with the input's wire              90,297
+Router violations                       0
+Extraction, before and after            0.5 min each
+Edit session                            3.7 min, 5,170 MB
+Splice session                          444 MB
+Timing session                          3,436 MB
+======================================  ==================
+
+One rerouted net came back with the wire that it had. The nine windows
+are listed in the following table. Each session took about 45 s to hold
+the 90,300 kept wires and about 2 minutes in all before the router.
+
+======  =================  ======  ====  ===========  ============  =========
+Window  Size               Routed  Left  Router time  First pass    Peak
+======  =================  ======  ====  ===========  ============  =========
+1       71.8 x 71.8 um     30      43    94 s         54            3,713 MB
+2       71.8 x 71.8 um     10      33    25 s         1             2,708 MB
+3       71.8 x 71.8 um     8       25    50 s         10            3,196 MB
+4       71.8 x 71.8 um     3       22    60 s         36            3,131 MB
+5       71.8 x 71.8 um     1       21    3 s          0             2,061 MB
+6       71.8 x 71.8 um     1       20    5 s          0             2,135 MB
+7       71.8 x 71.8 um     1       19    6 s          0             2,327 MB
+8       142.5 x 144.7 um   18      1     29 s         0             3,154 MB
+9       107.3 x 53.0 um    1       0     33 s         2             2,692 MB
+======  =================  ======  ====  ===========  ============  =========
+
+The first-pass column is the router's count after its first pass, and
+every window ended with none. Window 1 logged::
+
+    [INFO DRT-0078]   Complete 1191 pins.
+    [INFO DRT-0199]   Number of violations = 54.
+
+7.2 Routed database at 15 ps
+----------------------------
+
+The stage's first version read a copy of ``5_route.37579172ac0acad7`` of
+the same run with a hold margin of 15 ps, so that the repair would
+insert many cells, and routed on the whole die. Its edit session gave
+the figures in the following table (timing on the input's extraction,
+new nets without wire).
+
+======================================  =====================
+Figure                                  Value
+======================================  =====================
+Slew buffers (RSZ-0038, at 288 ps)      12
+Cells resized (RSZ-0039)                1
+Hold endpoints found (RSZ-0046)         236
+Hold buffers inserted (RSZ-0032)        237
+Legaliser displacement, total and max   284.6 um, 19.5 um
+Nets rerouted                           817
+Setup WNS before and in session         -18.6 ps, -18.6 ps
+Hold WNS before and in session          -2.1 ps, +15.0 ps
+Edit session                            6.0 min, 5,175 MB
+======================================  =====================
+
+Its router's session was run five times on the 817 nets, each taking
+about five minutes to the first pass, of which pin access (4,564 pins)
+took four. The first pass found no violation while it ran, but its
+memory rose with the share of the die that it had covered. The sessions
+are listed in the following table.
+
+=====  ==========================================  =================  =================  =========================
 Run    Held wires                                  At 10%             At 20%             End
-=====  ==========================================  =================  =================  ==========================
+=====  ==========================================  =================  =================  =========================
 1      as special nets, router layer options       not reached        not reached        DRT-0509 stop
 2      89,777 as special nets, whole die           7,215 MB, 0:29     12,887 MB, 1:17    stopped over 14 GB
 3      as 2, cells and shapes over 5 um from any   7,078 MB, 0:31     12,763 MB, 1:14    stopped over 14 GB
@@ -220,45 +309,34 @@ Run    Held wires                                  At 10%             At 20%    
 4      as 2, cells and shapes over 0.5 um from     5,635 MB, 0:26     10,491 MB, 1:03    432 violations at 60%,
        any guide removed (53,774 cells)                                                  15,847 MB, stopped
 5      every kept shape on one special net         7,243 MB, 7:20     not reached        stopped
-=====  ==========================================  =================  =================  ==========================
+=====  ==========================================  =================  =================  =========================
 
-Run 1 passed ``-bottom_routing_layer`` and ``-top_routing_layer`` to
-``detailed_route``, which the installed router refuses::
-
-    [ERROR DRT-0509] -bottom_routing_layer is deprecated. Use set_routing_layers command instead.
-
-The session now sets its layers with ``set_routing_layers``. In runs 2
-and 3 the pass reached 20% within 80 seconds::
-
-    Completing 20% with 0 violations.
-    elapsed time = 00:01:17, memory = 12886.52 (MB).
-
-Removing the cells and wires away from the guides (runs 3 and 4) saved
-little memory, and in run 4 violations appeared, whose markers were not
-read. One special net in place of 89,777 (run 5) left memory as it was
-and made the pass fifteen times slower. The pass therefore costs memory
-by the area of the die that it covers, not by the nets or wires in it.
-The full route of the same run held 12,480 MB at 10% of its first pass
-and 32,709 MB at its peak, so a router session on the whole die needs
-well over 14 GB whatever is held. The window and one-net variants are
-not in the stage.
+Run 1 passed ``-bottom_routing_layer`` to ``detailed_route``, which the
+installed router refuses (DRT-0509). Removing cells and wires away from
+the guides (runs 3 and 4) saved little memory while the die stayed
+whole, and in run 4 violations appeared, whose markers were not read.
+One special net in place of 89,777 (run 5) left memory as it was and
+made the pass fifteen times slower. The full route of the same run held
+12,480 MB at 10% of its first pass and 32,709 MB at its peak. Cutting
+the die itself, as the windows of section 4 do, took a session with
+half the die to 3.2 GB. The 15 ps case was not run again with windows.
 
 8. Not checked
 ==============
 
-No ``5_eco_insert.odb`` was written from a real route, so the following
-were not checked on this block: the router's violation count, the
-DRT-1231 retry with the real router, the splice of real wires and the
-count of nets whose wire changed against the input, the extraction and
-timing of the new wires at either corner, the final stage and sign-off.
-The endpoint ``insert_buffer`` step was not reached in either run, since
-``repair_timing`` met the margin. It ran on the tree stage's database
-with its endpoint threshold at 14 ps over a repair at 9 ps, where it
-placed 243 HB1 cells and took one out again for setup. The held-special method itself was not seen to finish on
-this block. It would need the router's session cut to a part of the die
-small enough for 14 GB, with the die area, cell rows, tracks and GCell
-grid cut to match and the wires of one part held in the next, or a
-machine on which the session may take about 30 GB.
+The spliced database was not checked for spacing between wires of
+different windows. A net is routed only 3 um or more inside its
+window's edges, but a new wire may come near a window's edge, where the
+cells and wires beyond were cut. No design rule check of the whole
+``5_eco_insert.odb`` was run, nor the final stage or sign-off on it. The
+make target did not run in one piece with the final scripts (section
+7.1), and the 15 ps case of 817 nets was not routed with windows. The
+DRT-1231 retry ran with a stand-in router only, since no window stopped
+on it. The endpoint ``insert_buffer`` step was not reached in either
+run, since ``repair_timing`` met the margin. It ran on the tree stage's
+database with its endpoint threshold at 14 ps over a repair at 9 ps,
+where it placed 243 HB1 cells and took one out again for setup. Slew
+was counted at SS and FF with ``flow.sdc``, not at TT.
 
 9. Earlier attempt
 ==================
@@ -293,4 +371,5 @@ A second run at 9 ps, and the stage in the full run of commit
 ``998ae3b`` (697 violations after the first pass, 74 in the 6th
 iteration after 30 minutes), were stopped in the router for the same
 reason. That cost led to the present method, in which the kept wires
-are special and the router routes only the listed nets.
+are special, the die is cut to windows, and the router routes only the
+listed nets.

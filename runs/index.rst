@@ -201,7 +201,9 @@ The runs that decided something have a record of their own:
   folder, its sign-off, hold by class, power by group, and the test-mode
   gate simulation miss with its fix.
 * ``eco_insert.rst``: the ECO insertion (``make eco-insert``), which
-  reroutes the touched nets with every other wire held as special.
+  reroutes the touched nets in windows of the die with every other wire
+  held as special. On ``5_eco.a7d55977c6e6747e`` it routed 73 nets in
+  nine windows with no violation.
 * ``eco_incremental.rst``: the ECO stage with new cells and rerouting
   of the touched nets, stopped in the router's first pass. S marks the
   ECO session's timing before the new wires were drawn.
