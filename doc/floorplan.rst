@@ -461,9 +461,11 @@ more than 36 ps from the mean latency at either corner has its branch
 made faster. Last, every path under 8 ps of hold slack gets a slower
 launch branch or a faster capture branch. The 8 ps are the 6 ps goal
 and the 1.2 ps by which the stage's two-corner view reads port paths
-above sign-off's one-corner view. An ECO that inserts cells
-and reroutes only their nets was built, and its router left violations
-(run record ECO with New Cells on the Routed Block).
+above sign-off's one-corner view. The separate target ``make eco-insert`` inserts and resizes cells on
+the routed database and reroutes only their nets, in windows of the
+die with every other wire held as special, and splices the new wires
+back (run record ECO Insertion on the Routed Block). It is not an input
+of the final stage.
 
 The run recorded in ``runs/full_ac7f3e5.rst`` (route
 ``5_route.62ea2ef5f20aef1c``, ECO ``5_eco.880581d5daa15919``) gave the

@@ -181,6 +181,7 @@ Other targets:
 | `make model` | the Murphi models (outside CI) |
 | `make bench` | lock, design and bench checks |
 | `make synth floorplan place cts route eco final flow` | flow stages, each redone when its inputs' content changes |
+| `make eco-insert` | new and resized cells on the routed database, only their nets rerouted (not an input of the final stage) |
 | `make views`, `make views-summary`, `make views-check` | hand-off views, their summary, and the models against the flat block |
 | `make signoff` | every stage from synthesis to GDS, the views, the full sign-off run and the own checks (`SIGNOFF_ARGS=--record` writes `runs/signoff.csv`) |
 | `make own-checks` | scan shift, four-state reset, SLVT share, skew, idle power, outline, cell count |
