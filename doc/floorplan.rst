@@ -443,8 +443,8 @@ strings weak HB cells onto nets, slew is repaired once more after it
 with 20% in hand, and a short second hold pass follows. The router then
 draws every wire.
 
-The ECO stage (``flow/eco.tcl``) reads the routed database's parasitics,
-extracted with the kit's rules in a session of its own
+The ECO stage (``flow/eco.tcl``) reads the routed database's
+parasitics, extracted with the kit's rules in a session of its own
 (``flow/eco_extract.tcl``), since extract_parasitics drops the router's
 patch wires from the database it reads. It times the design at both
 corners, trims the clock tree (``flow/clock_trim.tcl``) and then swaps
@@ -461,11 +461,11 @@ more than 36 ps from the mean latency at either corner has its branch
 made faster. Last, every path under 8 ps of hold slack gets a slower
 launch branch or a faster capture branch. The 8 ps are the 6 ps goal
 and the 1.2 ps by which the stage's two-corner view reads port paths
-above sign-off's one-corner view. The separate target ``make eco-insert`` inserts and resizes cells on
-the routed database and reroutes only their nets, in windows of the
-die with every other wire held as special, and splices the new wires
-back (run record ECO Insertion on the Routed Block). It is not an input
-of the final stage.
+above sign-off's one-corner view. The separate target
+``make eco-insert`` inserts and resizes cells on the routed database
+and reroutes only their nets, in windows of the die with every other wire
+held as special, and splices the new wires back (run record ECO
+Insertion on the Routed Block). It is not an input of the final stage.
 
 The run recorded in ``runs/full_ac7f3e5.rst`` (route
 ``5_route.62ea2ef5f20aef1c``, ECO ``5_eco.880581d5daa15919``) gave the
