@@ -70,6 +70,7 @@ release run of fc3d6d9          GDS, views   +5.1       n/a         +1.1 SS    0
 sign-off of 6_final.72d7a65     GDS, views   +5.5       n/a         +8.2 FF    0        0          89,089    11,494    15
 3_place.cf35f35b2b708217        placement    -0.1       -0.1        not run    n/a      n/a        79,545    10,584    16
 4_cts.0295ff3b93080fab          clock tree   -8.9       -180.0      +1.3 FF    n/a      n/a        91,372    n/a       16
+5_route of ff257b4 (stopped)    det. route   0.0 GR     0 GR        +13.3 GR   0        stopped    n/a       n/a       16
 ==============================  ===========  =========  ==========  =========  =======  =========  ========  ========  ====
 
 The clock-tree and routing figures are from the flow's own sessions on

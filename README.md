@@ -100,6 +100,13 @@ and the ECO stage trims clock branches under 8 ps
 (`runs/hold_margin_fc3d6d9.rst`, `doc/floorplan.rst` section 8). The
 power fell with the row-state clock gates (design review R18) and the
 clock pads moved to common branch points (`runs/power_fc3d6d9.rst`).
+`make eco-insert` inserts and resizes cells on a routed database and
+reroutes only their nets, in windows of the die with every other wire
+held. On a copy of the 1.2 run's `5_eco.a7d55977c6e6747e` at a 9 ps
+margin it added 24 cells, rerouted 73 nets with no router violation
+and raised hold on flow.sdc from +4.5 to +9.0 ps
+(`runs/eco_insert.rst`). It is not a stage of the flow, and no final
+database or sign-off was made from its output.
 The outline of 1.1 is kept, so the floorplan checks hold utilization
 to at most 53.5% instead of exactly 53%: the smaller netlist of 1.2
 fills 51.94% of it.
