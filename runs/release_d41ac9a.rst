@@ -214,8 +214,12 @@ the two reset_sync flops are (design review R19). Its placement
 1,416 and 1,417) passes the floorplan check, and sign-off's gate
 simulation of that placed netlist, run by ``signoff run --only gatesim``
 with the placed database in place of the final one, passed 24 of 24
-runs. The full run of that commit was started and had not reached a
-final netlist when this record was written.
+runs. The full run of that commit was started from its placement. Its
+tree stage ``4_cts.0295ff3b93080fab`` read setup -8.9 ps and hold
++1.3 ps at FF (5,174 hold buffers), and its route stage read setup
+0.0 ps and hold +13.3 ps on the global routes, against -23.5 and
++14.7 ps in this run. It was stopped in detailed routing, so it has no
+final netlist.
 
 8. Not run
 ==========
