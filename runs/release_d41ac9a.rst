@@ -229,3 +229,11 @@ the own checks of ``ff257b4`` were not run. The chain order by clock
 gate proposed in the hold record was not done. The timing models of
 this run were compared with the flat block by ``make views-check``
 (Alcester-LDPC Integration, section 5.3).
+
+9. Layout
+=========
+
+The final layout of this run, as written by ``flow/final.tcl`` with the
+SRAMs and the clock nets, is shown below.
+
+.. image:: ../doc/images/alcester_ldpc_routed_d41ac9a.png
