@@ -233,7 +233,7 @@ this run were compared with the flat block by ``make views-check``
 9. Layout
 =========
 
-The final layout of this run, as written by ``flow/final.tcl`` with the
-SRAMs and the clock nets, is shown below.
+The final layout of this run, in the small picture that
+``flow/final.tcl`` writes for the README, is shown below.
 
 .. image:: ../doc/images/alcester_ldpc_routed_d41ac9a.png
