@@ -70,7 +70,9 @@ release run of fc3d6d9          GDS, views   +5.1       n/a         +1.1 SS    0
 sign-off of 6_final.72d7a65     GDS, views   +5.5       n/a         +8.2 FF    0        0          89,089    11,494    15
 3_place.cf35f35b2b708217        placement    -0.1       -0.1        not run    n/a      n/a        79,545    10,584    16
 4_cts.0295ff3b93080fab          clock tree   -8.9       -180.0      +1.3 FF    n/a      n/a        91,372    n/a       16
-5_route of ff257b4 (stopped)    det. route   0.0 GR     0 GR        +13.3 GR   0        stopped    n/a       n/a       16
+5_route.43197bd9a00d3058        route        0.0 GR     0 GR        +13.3 GR   0        0 router   n/a       n/a       16
+5_eco.a34429f550b1a988          ECO          +3.1 X     0 X         +4.6 X     0        0 router   n/a       n/a       16
+6_final.ffd5636e3ced8d4d        final        +0.2       0           +8.4 FF    0        0 router   89,021    11,495    16
 ==============================  ===========  =========  ==========  =========  =======  =========  ========  ========  ====
 
 The clock-tree and routing figures are from the flow's own sessions on
@@ -151,9 +153,12 @@ figures are also in ``signoff.csv``, written by ``signoff run
     threads.
     Its sign-off (at ``d41ac9a``) failed the testmode gate simulation of
     the final netlist, whose reset tree was on the scan chains.
-16. The run of commit ``ff257b4``, whose reset tree is off the chains.
-    Its placed netlist passed every gate simulation run. It was stopped
-    in the route stage when the session ended.
+16. The run of commit ``ff257b4``, whose reset tree is off the chains,
+    from its placement. Its placed netlist passed every gate simulation
+    run. Detailed routing took 47 minutes. The ECO stage left three slew
+    violators at 321 to 325 ps against 320 ps (``_078836_/A``,
+    ``_080872_/SI``, ``_080841_/QN``), which it reports and does not
+    repair.
 
 2. Records
 ==========
