@@ -259,4 +259,5 @@ each one.
        from rst_n directly in test_mode, so its faults stay testable
        from the port.
      - Gate simulation of the placed netlist of commit ``ff257b4``, 24
-       of 24 runs; the full run to a final netlist is not yet made
+       of 24 runs, and of its final netlist
+       ``6_final.ffd5636e3ced8d4d`` in sign-off, every run

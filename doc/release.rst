@@ -120,9 +120,10 @@ same pins and port budgets. Its candidate run is that of commit
 ``dd87a18`` (final ``6_final.72d7a655b3e0b76c``), with the views and
 the sign-off run at ``d41ac9a`` (run record Release 1.2 Run). It is not
 released, because the gate simulation of its final netlist fails the
-testmode run (design review R19). Commit ``ff257b4`` holds the fix,
-whose placed netlist passes every gate simulation run, and release 1.2
-is made from the first complete run of that fix. The changes of the
+testmode run (design review R19). Commit ``ff257b4`` holds the fix.
+Its run (``6_final.ffd5636e3ced8d4d``) passes every gate simulation run
+and own check, but three pins miss the 320 ps slew limit by up to
+4.8 ps, so release 1.2 waits for a run that repairs them. The changes of the
 candidate run are listed in the following table.
 
 =================================  ===========================  ===========================

@@ -237,3 +237,32 @@ The final layout of this run, in the small picture that
 ``flow/final.tcl`` writes for the README, is shown below.
 
 .. image:: ../doc/images/alcester_ldpc_routed_d41ac9a.png
+
+10. Run of the fixed chains
+===========================
+
+The run of ``ff257b4`` went on from its placement through
+``5_route.43197bd9a00d3058``, ``5_eco.a34429f550b1a988`` and
+``6_final.ffd5636e3ced8d4d``, with views ``7_views.a2545fabb1714cf6``
+committed in ``8ca567d``, and ``signoff run --record`` and
+``make own-checks`` ran on it. Its figures are listed in the following
+table.
+
+=================================  ==================================
+Figure                             Value
+=================================  ==================================
+Detailed routing                   47 minutes, 0 violations
+ECO setup WNS, before and after    -9.1 / +3.1 ps (13 swaps)
+Final setup WNS, func SS           +0.2 ps
+Final hold WNS, func FF            +8.4 ps
+Skew, SS and FF                    58.1, 48.4 ps
+Gate simulation                    every run passes on both netlists
+Slew at SS                         3 pins at 321.2 to 324.8 ps (320)
+Idle ratio                         6.7%
+Scan chains                        1,416 and 1,417 flops, intact
+=================================  ==================================
+
+The sign-off run failed electrical (the three slew pins in func, shift
+and capture) and flagged the gate-simulation pending row as no longer
+failing, so that row was removed and the slew rows were added. The
+rest of its checks had not all ended when this record was written.

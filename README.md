@@ -65,9 +65,12 @@ SIGNOFF_ARGS=--record` at `d41ac9a`, `runs/release_d41ac9a.rst`) meets
 both new goals and every check but one, and is not a release: the gate
 simulation of its final netlist fails the testmode run, because a scan
 shift inside a test-mode reset loaded the reset tree, which was on the
-scan chains. Commit `ff257b4` keeps the reset tree off the chains, and
-its placed netlist passes every gate simulation run. Its full run to a
-final netlist has not been made, so 1.2 is not yet released.
+scan chains. Commit `ff257b4` keeps the reset tree off the chains. Its
+run from placement (`6_final.ffd5636e3ced8d4d`, views committed in
+`8ca567d`) passes the gate simulation of its final netlist and every
+own check, with setup +0.2 ps at SS and hold +8.4 ps at FF in the flow's
+reports, but leaves three pins at 321 to 325 ps of slew against 320 ps,
+so 1.2 is not yet released (`runs/release_d41ac9a.rst`, section 10).
 
 The two releases are compared in the following table. Each figure of
 1.1 is from the sign-off run of commit `046d1b6` (final
