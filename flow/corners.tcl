@@ -4,12 +4,20 @@
 
 set corner_process {slow SS fast FF}
 
-# Flops and clock gates are RVT only, as at placement. The SRAMs have one
-# view, which is read at both corners.
+# Flops and clock gates are RVT up to routing, as at placement. From the
+# ECO stage on, the LVT sequential library is read as well, because the
+# ECO can swap a flop to LVT to mend the slew of its output net
+# (flow/eco_slew.tcl). The tree and route stages set the list back to RVT
+# before they read. The SRAMs have one view, which is read at both corners.
+set sequential_flavours {RVT LVT}
+
 proc liberty_files {process} {
-    global platform macro_masters
+    global platform macro_masters sequential_flavours
     set lib $platform/lib/NLDM
-    set files [list $lib/asap7sc7p5t_SEQ_RVT_${process}_nldm_220123.lib]
+    set files {}
+    foreach vt $sequential_flavours {
+        lappend files $lib/asap7sc7p5t_SEQ_${vt}_${process}_nldm_220123.lib
+    }
     foreach vt {RVT LVT SLVT} {
         lappend files $lib/asap7sc7p5t_INVBUF_${vt}_${process}_nldm_220122.lib.gz
         lappend files $lib/asap7sc7p5t_SIMPLE_${vt}_${process}_nldm_211120.lib.gz

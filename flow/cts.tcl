@@ -4,6 +4,7 @@
 
 source flow/setup.tcl
 source flow/corners.tcl
+set sequential_flavours {RVT}
 read_db $build/3_place.odb
 read_corner_libraries
 read_constraints constraints/flow.sdc

@@ -152,9 +152,15 @@ if {[sta::worst_slack_cmd min] * 1e12 < $hold_target} {
     trim_hold_paths $reports/5_eco_hold_trim.txt 4 $hold_target
 }
 
+# ============================================================== slew
+# Slew misses on the extracted wires are mended last at their driver by
+# flavour (flow/eco_slew.tcl), once setup and hold are known, since each
+# swap must leave them no worse. Capacitance and fanout misses are
+# reported, not repaired, and stay for sign-off to judge.
+source flow/eco_slew.tcl
+repair_slew_by_flavour $reports/5_eco_slew.txt 320.0 $hold_target
+
 # ============================================================== after
-# Slew, capacitance and fanout misses are reported, not repaired, and
-# stay for sign-off to judge.
 set after [eco_figures]
 report_checks -path_delay max -group_path_count 20 -format end > $reports/5_eco_after_setup.txt
 report_checks -path_delay min -group_path_count 20 -format end > $reports/5_eco_after_hold.txt

@@ -4,6 +4,7 @@
 
 source flow/setup.tcl
 source flow/corners.tcl
+set sequential_flavours {RVT}
 read_db $build/4_cts.odb
 read_corner_libraries
 apply_dont_use

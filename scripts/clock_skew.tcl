@@ -22,7 +22,8 @@ switch $corner {
         exit 1
     }
 }
-set liberty [list $lib/asap7sc7p5t_SEQ_RVT_${process}_nldm_220123.lib]
+set liberty [list $lib/asap7sc7p5t_SEQ_RVT_${process}_nldm_220123.lib \
+                 $lib/asap7sc7p5t_SEQ_LVT_${process}_nldm_220123.lib]
 foreach vt {RVT LVT SLVT} {
     lappend liberty $lib/asap7sc7p5t_INVBUF_${vt}_${process}_nldm_220122.lib.gz
     lappend liberty $lib/asap7sc7p5t_SIMPLE_${vt}_${process}_nldm_211120.lib.gz
