@@ -2,20 +2,17 @@
 # eco_slew.tcl : slew repair by driver flavour in the ECO stage
 # ----------------------------------------------------------------------------
 
-# The route stage repairs slew with 20% in hand on the global routes, but a
-# net whose extracted wire comes out longer or more resistive than its
-# route estimate can still pass the limit (three pins at 321 to 325 ps on
-# one scan flop's output net in the run of ff257b4). A new buffer would need
-# new wires, so this pass mends such a net at its driver: the driving cell
-# is swapped one flavour faster, which keeps its outline and pin shapes, so
-# no wire changes. A flop goes from RVT to LVT at most, since the LVT
-# sequential library is the only other one that the stages read
-# (flow/corners.tcl). A swap is kept when every pin of the net comes under
-# the limit less the guard, setup and its total stay no worse, and hold
-# through the driver and over the design stays at or above the lesser of
-# its value before and the ECO's hold target (pin slacks and slews read
-# in the SDC's unit, ps); otherwise it is undone and
-# the next flavour is tried.
+# The route stage repairs slew with 20% in hand on the global routes, yet
+# an extracted wire can still come out over the limit (one scan flop's
+# output net at 324.8 ps in the run of ff257b4). A new buffer would need
+# new wires, so the driver of such a net is swapped one flavour faster,
+# which keeps its outline and pins. Flops go to LVT at most, the only other
+# sequential library read (flow/corners.tcl). A swap is kept when every pin
+# of the net comes under the limit less the guard, setup stays above the
+# lesser of its value before and the trim floor with no more total
+# negative slack, and hold over the design and through the driver stays at
+# or above the lesser of its value before and the ECO's hold target.
+# Pin slews and slacks read in the SDC's unit (ps).
 
 # Guard under the limit, in ps. The ECO's extracted slews equalled
 # sign-off's to 0.1 ps in the run of ff257b4 (324.76 against 324.8 ps), so
