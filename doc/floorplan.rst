@@ -461,7 +461,13 @@ more than 36 ps from the mean latency at either corner has its branch
 made faster. Last, every path under 8 ps of hold slack gets a slower
 launch branch or a faster capture branch. The 8 ps are the 6 ps goal
 and the 1.2 ps by which the stage's two-corner view reads port paths
-above sign-off's one-corner view. The separate target
+above sign-off's one-corner view. A net whose extracted slew still
+passes the 320 ps limit then has its driver made one flavour faster
+(``flow/eco_slew.tcl``), a flop from RVT to LVT, and the swap is kept
+only if every pin of the net comes under 315 ps and setup and hold stay
+no worse. In the run of ff257b4 one scan flop drove an inverter 55 um
+away at 324.8 ps, and its LVT twin brought the net to 265.9 ps. The
+separate target
 ``make eco-insert`` inserts and resizes cells on the routed database
 and reroutes only their nets, in windows of the die with every other wire
 held as special, and splices the new wires back (run record ECO

@@ -97,6 +97,7 @@ Cells                     Liberty files (CORNER is SS, TT or FF)
 ========================  ===================================================
 Flops and clock gates     lib/asap7sc7p5t_SEQ_RVT_CORNER_nldm_220123.lib of
                           the views
+LVT flops                 asap7sc7p5t_SEQ_LVT_CORNER_nldm_220123.lib
 Buffers and inverters     asap7sc7p5t_INVBUF_VT_CORNER_nldm_220122.lib.gz
 Logic                     asap7sc7p5t_SIMPLE_VT_CORNER_nldm_211120.lib.gz,
                           asap7sc7p5t_AO_VT_CORNER_nldm_211120.lib.gz and
@@ -105,7 +106,9 @@ SRAMs                     fakeram_256x128.lib, fakeram7_64x256.lib,
                           fakeram_256x64.lib and fakeram7_128x64.lib
 ========================  ===================================================
 
-VT stands for RVT, LVT and SLVT, all three of which are read. The kit's
+VT stands for RVT, LVT and SLVT, all three of which are read. The ECO
+stage takes a flop to LVT only where its output net would pass the slew
+limit otherwise. The kit's
 libraries are read from its NLDM folder. The kit's clock gate passes no
 clock edge in OpenSTA while its ENA or SE input is held at 1, as SE is
 in shift, so the copy in the views has that arc's 'when' condition

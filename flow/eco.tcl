@@ -69,9 +69,9 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/
 # leaves every wire as it is. Each round reads the 200 worst failing
 # paths and swaps every cell on them one flavour faster (RVT to LVT, LVT
 # to SLVT). Flops, clock gates, hold buffers and the clock
-# tree's cells keep their flavour (the sequential cells are RVT only,
-# clock buffers stay RVT, and a faster hold buffer would undo its work);
-# cells kept from repair are left alone.
+# tree's cells keep their flavour (flops and clock gates stay RVT except
+# for the slew pass below, clock buffers stay RVT, and a faster hold
+# buffer would undo its work); cells kept from repair are left alone.
 proc faster_master {name} {
     if {[regexp {^(\w+_ASAP7_75t)_R$} $name -> stem]} {
         return ${stem}_L

@@ -32,7 +32,8 @@ proc read_libraries {} {
     }
 }
 
-# Flops and clock gates are RVT only, so the sequential library of the other flavours is never read.
+# Placement reads the RVT sequential library alone, since flops and clock
+# gates stay RVT until the ECO stage (flow/corners.tcl).
 proc slow_liberty {} {
     global platform macro_masters
     set lib $platform/lib/NLDM
