@@ -1,27 +1,21 @@
 =====================================
-Alcester-LDPC Release 1.1
+Alcester-LDPC Release 1.2
 =====================================
 
 1. Release
 ==========
 
-Release 1.1 of the alcester_ldpc macro is the commit tagged ``v1.1``.
-Its figures come from one ``make signoff SIGNOFF_ARGS=--record`` run
-in a fresh checkout of commit ``046d1b6`` with an empty build folder,
-recorded in Release Run. The release commit adds only records,
-documents and the corner loop of ``make views-check``
-(flow/views.mk and flow/views_check.tcl) to that commit, none of which
-is an input of a flow stage or of the views. The macro is delivered with the
-views of section 2 and the integration notes of Alcester-LDPC
-Integration.
+Release 1.2 of the alcester_ldpc macro is the commit tagged ``v1.2``
+(``833ff78``). Its figures come from one ``make signoff
+SIGNOFF_ARGS=--record`` run in a fresh worktree of that commit with an
+empty build folder (run record Release 1.2 Commit Run). The commits
+after it add records and documents only, none of which is an input of
+a flow stage or of the views. The macro is delivered with the views of
+section 2 and the integration notes of Alcester-LDPC Integration.
 
-A second ``make signoff SIGNOFF_ARGS=--record`` from an empty build
-folder, in a fresh checkout of the release commit itself, made every
-stage again with the same stamps, the same ``runs/signoff.csv`` and the
-same views, recorded in Release Commit Run.
-
-Release 1.1 replaces release 1.0 (tag ``v1.0``), whose open items are
-listed in section 5.
+Release 1.2 replaces release 1.1 (tag ``v1.1``, commit ``fc3d6d9``) in
+the same outline, with the same pins, port budgets and function. The
+changes are listed in section 5.
 
 2. Views
 ========
@@ -43,29 +37,40 @@ alcester_ldpc_MODE_CORNER_early.lib    The same, earliest clock-to-output, for  
 alcester_ldpc.v                        Netlist without fill and tap cells          no
 alcester_ldpc_physical.v               Netlist with fill, tap and supply pins      no
 spef/alcester_ldpc_CORNER.spef         Extracted parasitics, SS, TT and FF         no
-sdc/MODE.sdc                           Constraints of each mode as signed off      no
+sdc/alcester_ldpc_MODE_CORNER.sdc      Constraints of each mode as signed off,     no
+                                       one corner, reference pin resolved
+lib/asap7sc7p5t_SEQ_RVT_CORNER_*.lib   The kit's sequential library without the    no
+                                       clock gate's 'when' condition
 =====================================  ==========================================  =========
 
 The committed abstract and models are compared with the ones just built
 by the sign-off run (check rebuilt). The models carry the sign-off
-derates, and ``make views-check`` compares them with the flat block
-(Alcester-LDPC Integration, section 5.3).
+derates, each is written in a session with its own corner alone, and
+``make views-check`` compares them with the flat block (Alcester-LDPC
+Integration, section 5.3). The hand-off SDCs load in plain OpenSTA
+without the sign-off tool's procedures and give the same worst setup
+and hold slack at all 164 ports as the mode SDCs in every mode and
+corner (Alcester-LDPC Integration, section 1.2).
 
 3. Status
 =========
 
 The macro is not signed off. Its sign-off run passed every check but
-mutants, which stands in the pending list with its cause, as listed in
+mutants, which stands in the pending list with its causes, as listed in
 the following table.
 
 ==========================  ==================================  ==================
 Item                        Figure                              Limit
 ==========================  ==================================  ==================
-Mutants caught              24 of 30 (control 16 of 20)         26 of 30
+Mutants caught              24 of 30 (control 15 of 20)         26 of 30
 ==========================  ==================================  ==================
 
-The ECO stage swaps threshold flavours and trims clock branches only,
-and does not insert cells.
+Setup at SS is the thinnest margin, +0.2 ps on an input path from
+s_axis_tvalid to the input buffer, inside the 27 ps setup uncertainty.
+The ECO stage swaps threshold flavours and trims clock branches. The
+separate target ``make eco-insert`` inserts and resizes cells on a
+routed database and reroutes only their nets, and was not used for
+this release.
 
 4. Estimates
 ============
@@ -87,12 +92,57 @@ Port timing of the Liberty models    The derates are carried by scaled copies of
                                      with the flat block in func, shift and capture
 ===================================  ==================================================
 
-5. Changes from Release 1.0
+5. Changes from Release 1.1
+===========================
+
+The changes are listed in the following table. The figures of 1.1 are
+from the sign-off run of commit ``046d1b6`` (final
+``6_final.6d1d0137946e9774``), and those of 1.2 from the run of
+section 1 (final ``6_final.94aeaf1e04755de1``).
+
+=================================  ===========================  ===========================
+Item                               Release 1.1                  Release 1.2
+=================================  ===========================  ===========================
+Hold slack, SS, TT, FF             +1.1, +1.5, +2.3 ps          +32.7, +19.2, +8.4 ps
+Standard-cell power, workload      31.6 mW                      25.6 mW
+Power, workload, total             87.9 mW                      81.8 mW
+Setup, func, SS                    +5.1 ps                      +0.2 ps
+Port-register skew                 25.3 ps                      29.5 ps
+Idle over full-decode power        4.8%                         6.7%
+Outline, pins, port budgets        as listed in section 2       unchanged
+Obstruction top edge               y 143.924 um                 y 143.987 um
+Hand-off SDC                       copies of the mode SDCs      one per mode and corner,
+                                                                reference pin resolved
+Reset tree on the scan chains      yes (6 flops)                no
+=================================  ===========================  ===========================
+
+Hold keeps 6 ps over the 8 ps uncertainty inside the block, since the
+controller's flat timing can read hold inside it 4 to 6 ps worse than
+the block alone. The flow repairs hold with margins of 15 ps at the
+tree and 20 ps at route, flow.sdc gives the SRAM clock pins and the
+scan_in inputs more, and the ECO stage trims clock branches under 8 ps
+(run record Hold Margin of the Release Commit). The standard-cell power
+fell with the row-state clock gates (design review R18) and the clock
+pads moved to common branch points (run record Power: Standard Cells
+of the Release).
+
+In release 1.1 the reset tree (its root and five leaves) is on the scan
+chains. A shift inside a test-mode reset loads it with chain data, and
+it needs two capture edges with rst_n low to be asserted again (design
+review R19). A tester of 1.1 must give at least two capture edges with
+rst_n low after any shift inside a reset. Release 1.2 keeps the six
+flops off the chains, which leaves chains of 1,416 and 1,417 flops.
+
+One scan flop of release 1.2 (``_080841_``) is the kit's LVT twin of
+SDFHx1, which the ECO stage took to mend the slew of its output net
+(324.8 ps against 320 ps with the RVT flop, 265.9 ps with the LVT one).
+
+6. Changes from Release 1.0
 ===========================
 
 Release 1.0 (``v1.0``) was made from ``6_final.2d5c5a8da4f93e2a`` and
-had four open items and models without derates. The changes are listed
-in the following table.
+had four open items and models without derates. The changes in release
+1.1 are listed in the following table.
 
 ==========================  ==================================  ==================================
 Item                        Release 1.0                         Release 1.1
@@ -108,39 +158,5 @@ Setup and port skew were closed by buffering clock wires over 60 um in
 the tree stage and by trimming single clock branches in the ECO stage,
 the die area by sizing the core from the fixed outline (run records
 Clock Branches: Long Wires and Single-Branch Trims, and Full Run at
-the Fixed Outline), and the model
-accuracy by the derated libraries and the early model (run record
-Derated Timing Models).
-
-6. Release 1.2 in Progress
-==========================
-
-Release 1.2 is to replace release 1.1 in the same outline, with the
-same pins and port budgets. Its candidate run is that of commit
-``dd87a18`` (final ``6_final.72d7a655b3e0b76c``), with the views and
-the sign-off run at ``d41ac9a`` (run record Release 1.2 Run). It is not
-released, because the gate simulation of its final netlist fails the
-testmode run (design review R19). Commit ``ff257b4`` holds the fix.
-Its run (``6_final.ffd5636e3ced8d4d``) passes every gate simulation run
-and own check, but three pins miss the 320 ps slew limit by up to
-4.8 ps, so release 1.2 waits for a run that repairs them. The changes of the
-candidate run are listed in the following table.
-
-=================================  ===========================  ===========================
-Item                               Release 1.1                  1.2 candidate run
-=================================  ===========================  ===========================
-Hold slack, SS, TT, FF             +1.1, +1.5, +2.3 ps          +23.4, +16.5, +8.2 ps
-Standard-cell power, workload      31.6 mW                      25.5 mW
-Power, workload, total             87.9 mW                      81.8 mW
-Setup, func, SS                    +5.1 ps                      +5.5 ps
-Outline, pins, port budgets        as listed in section 2       unchanged
-Obstruction top edge               y 143.924 um                 y 143.987 um
-Hand-off SDC                       copies of the mode SDCs      one per mode and corner,
-                                                                reference pin resolved
-Gate simulation                    24 of 24                     23 of 24
-=================================  ===========================  ===========================
-
-The hand-off SDCs of 1.2 are ``sdc/alcester_ldpc_MODE_CORNER.sdc``.
-They load in plain OpenSTA without the sign-off tool's procedures, and
-give the same worst setup and hold slack at all 164 ports as the mode
-SDCs in every mode and corner (Alcester-LDPC Integration, section 1.2).
+the Fixed Outline), and the model accuracy by the derated libraries and
+the early model (run record Derated Timing Models).

@@ -73,6 +73,14 @@ sign-off of 6_final.72d7a65     GDS, views   +5.5       n/a         +8.2 FF    0
 5_route.43197bd9a00d3058        route        0.0 GR     0 GR        +13.3 GR   0        0 router   n/a       n/a       16
 5_eco.a34429f550b1a988          ECO          +3.1 X     0 X         +4.6 X     0        0 router   n/a       n/a       16
 6_final.ffd5636e3ced8d4d        final        +0.2       0           +8.4 FF    0        0 router   89,021    11,495    16
+sign-off of 6_final.ffd5636     GDS          +0.2       n/a         +8.4 FF    0        stopped    89,021    11,495    16
+5_eco slew pass (trial)         ECO          +3.1 X     0 X         +4.6 X     0        0 router   89,021    n/a       17
+3_place.9d272a6ed3293c13        placement    -0.1       -0.1        not run    n/a      n/a        79,545    10,584    17
+4_cts.36572fb9ecaf24e0          clock tree   -8.9       -180.0      +1.3 FF    n/a      n/a        91,372    n/a       17
+5_route.f34f48e9153c8acb        route        0.0 GR     0 GR        +13.3 GR   0        0 router   n/a       n/a       17
+5_eco.6549f2d086aa2b83          ECO          +3.1 X     0 X         +4.6 X     0        0 router   n/a       n/a       17
+6_final.94aeaf1e04755de1        final        +0.2       0           +8.4 FF    0        0 router   89,021    11,495    17
+release run of 833ff78          GDS, views   +0.2       n/a         +8.4 FF    0        0          89,021    11,495    17
 ==============================  ===========  =========  ==========  =========  =======  =========  ========  ========  ====
 
 The clock-tree and routing figures are from the flow's own sessions on
@@ -158,7 +166,18 @@ figures are also in ``signoff.csv``, written by ``signoff run
     run. Detailed routing took 47 minutes. The ECO stage left three slew
     violators at 321 to 325 ps against 320 ps (``_078836_/A``,
     ``_080872_/SI``, ``_080841_/QN``), which it reports and does not
-    repair.
+    repair. Its sign-off run (``signoff run --record``, not through
+    ``make signoff``) passed slack, gate simulation and 19 other checks,
+    failed electrical on those three pins, and was stopped before drc,
+    routing and mutants had ended (``release_d41ac9a.rst``, section 10).
+17. The ECO stage with the slew pass (commit ``8c355e3``), first tried on
+    a copy of the ``ff257b4`` run's routed database with its final stage
+    and views (one driver swapped to LVT, views equal to the committed
+    ones), then the release run of commit ``833ff78``: one ``make
+    signoff SIGNOFF_ARGS=--record`` in a fresh worktree with an empty
+    build folder (``release_833ff78.rst``). Its stages equal those of
+    the ``ff257b4`` run figure for figure up to the ECO's slew pass.
+    Detailed routing took 46 minutes on 12 threads.
 
 2. Records
 ==========
@@ -203,9 +222,12 @@ The runs that decided something have a record of their own:
 * ``hold_margin_fc3d6d9.rst``: the thin hold paths of release 1.1 by
   class, where the flow's margins went, and the fixes for 6 ps at
   sign-off.
-* ``release_d41ac9a.rst``: the run of release 1.2 from an empty build
+* ``release_d41ac9a.rst``: the first run of 1.2 from an empty build
   folder, its sign-off, hold by class, power by group, and the test-mode
   gate simulation miss with its fix.
+* ``release_833ff78.rst``: the release run of 1.2 from an empty build
+  folder, the ECO's slew pass by driver flavour, its sign-off, hold by
+  class and power by group.
 * ``eco_insert.rst``: the ECO insertion (``make eco-insert``), which
   reroutes the touched nets in windows of the die with every other wire
   held as special. On ``5_eco.a7d55977c6e6747e`` it routed 73 nets in
