@@ -14,9 +14,11 @@ are on the south edge.
 
 Every figure in this document names the run that made it. Layout and
 model figures come from ``make views`` (stamp
-``7_views.7753cd8cbba05fa3``) on the final database
-``6_final.72d7a655b3e0b76c`` of release 1.2, which the flow built from
-an empty build folder at commit dd87a18 (run record Release 1.2 Run).
+``7_views.213028f590c603ea``) on the final database
+``6_final.94aeaf1e04755de1`` of release 1.2, which ``make signoff``
+built from an empty build folder at commit 833ff78 (run record Release
+1.2 Commit Run). The abstract is the same as that of release 1.1, byte
+for byte.
 Sign-off and own-check figures name their database where they are
 given. The SRAMs have typical views only, which every
 corner reads, so every timing, power and IR figure that involves an
@@ -134,7 +136,7 @@ constraints should leave the macro's port delays as the SDC sets them.
 ------------------------
 
 The outline and the core, from ``make views``
-(``7_views.7753cd8cbba05fa3``), are listed in the following table.
+(``7_views.213028f590c603ea``), are listed in the following table.
 
 ==========================  ==================================
 Quantity                    Value
@@ -191,18 +193,20 @@ table), as min_clock_tree_path and max_clock_tree_path of the clk pin.
 =======  ==========  ==========  ==========  ================  ================
 Corner   Earliest    Latest      Mean        Earliest derated  Latest derated
 =======  ==========  ==========  ==========  ================  ================
-SS       470.4       545.9       511.0       446.8             573.2
-TT       336.4       403.3       362.6       319.6             423.5
-FF       257.0       319.6       276.6       244.2             335.6
+SS       468.1       543.2       507.5       444.7             570.3
+TT       335.9       392.1       363.3       319.1             411.7
+FF       257.1       313.2       279.6       244.2             328.8
 =======  ==========  ==========  ==========  ================  ================
 
-Times are in ps, from ``make views`` (``7_views.7753cd8cbba05fa3``).
-Release 1.1 read 492.0 to 573.5 ps at SS (mean 521.9 ps), so the
-controller's tree sees the macro about 11 ps earlier at SS and 8 ps
-earlier at FF. Sign-off drove the clk pin from a BUFx4 (the input driver of func.sdc),
-whose delay and slew raise the arrivals. The sign-off of
-6_final.72d7a65 found a mean clock arrival of 521 ps at SS (369 ps at
-TT and 281 ps at FF).
+Times are in ps, from ``make views`` (``7_views.213028f590c603ea``).
+Release 1.1 read 492.0 to 573.5 ps at SS (mean 521.9 ps, 284.1 ps at
+FF), so the controller's tree sees the macro about 14 ps earlier at SS
+and 5 ps earlier at FF. Sign-off drove the clk pin from a BUFx4 (the
+input driver of func.sdc), whose delay and slew raise the arrivals. The
+sign-off of 6_final.94aeaf1 found the register nearest the mean arrival
+at 536 ps at SS (380 ps at TT and 290 ps at FF), 28 ps later than the
+ideal edge at SS, against 10 ps in the first run of release 1.2,
+because the clk pin now drives two buffers (section 3.2).
 
 The controller's tree must deliver the clk edge to each instance ahead
 of the controller's own registers by about the mean insertion delay, so
@@ -213,10 +217,13 @@ counted from the register nearest that mean.
 -------------
 
 The clk pin is a single M5 pin on the south edge. It has a capacitance
-of 1.79 fF in the SS model of ``7_views.7753cd8cbba05fa3`` (1.88 fF at
-TT and 2.01 fF at FF), and drives a single BUFx6f. The macro's tree
-was balanced for a BUFx4-class driver at the pin, and a weaker driver
-adds its slew to every sink's arrival.
+of 8.13 fF in the SS model of ``7_views.213028f590c603ea`` (8.30 fF at
+TT and 8.56 fF at FF), and drives two BUFx12 cells, the root of the
+register tree (clkbuf_0_clk) and the head of a delay string that the
+tree builder added (delaybuf_37_core_clk). In the first run of release
+1.2 it drove one repair buffer (1.79 fF). The macro's tree was balanced
+for a BUFx4-class driver at the pin, and a weaker driver adds its slew
+to every sink's arrival.
 
 4. Pins
 =======
@@ -226,7 +233,7 @@ adds its slew to every sink's arrival.
 
 The signal pins are listed by edge in the following table. Positions
 are the pin centres along the edge, from the instance's origin, in R0,
-as written by ``make views`` (``7_views.7753cd8cbba05fa3``). Each pin is
+as written by ``make views`` (``7_views.213028f590c603ea``). Each pin is
 0.024 um wide and reaches 0.084 um into the outline.
 
 ===============  ===  =====  =====  =====  ============================
@@ -265,7 +272,7 @@ drawn metal in the merged layout.
 
 VDD and VSS are 26 straps each on M9, 1.6 um wide, from y 2.151 to
 142.569 um, as listed in the following table (abstract of
-``7_views.7753cd8cbba05fa3``).
+``7_views.213028f590c603ea``).
 
 ======  =====  ==============================  ========
 Net     Layer  Left edges (um)                 Pitch
@@ -324,13 +331,13 @@ how long after the edge the input must stay.
 ===============  ===========  ===========  ===========  ===========  ===========  ===========
 Ports            Setup SS     Hold SS      Setup TT     Hold TT      Setup FF     Hold FF
 ===============  ===========  ===========  ===========  ===========  ===========  ===========
-s_axis_tdata     -53.6        424.6        -72.2        305.1        -73.8        238.5
-s_axis_tuser     -73.3        407.7        -57.0        295.0        -35.4        233.2
-s_axis_tlast     -77.8        398.6        -71.9        295.6        -63.6        232.9
-s_axis_tvalid    -75.7        394.0        -54.8        286.4        -31.5        226.5
-m_axis_tready    -252.1       435.8        -183.8       313.0        -141.6       238.2
-scan_in          -149.3       381.3        -135.5       275.9        -115.7       221.9
-rst_n            -464.3                    -331.6                    -253.2
+s_axis_tdata     -53.6        405.5        -67.4        294.3        -65.6        233.9
+s_axis_tuser     -62.3        411.5        -64.1        299.5        -59.6        234.0
+s_axis_tlast     -78.9        387.6        -77.8        290.0        -72.0        232.4
+s_axis_tvalid    -46.5        387.8        -51.5        290.9        -47.8        229.9
+m_axis_tready    -153.4       350.0        -122.7       260.8        -102.0       208.1
+scan_in          -171.9       369.7        -142.4       270.7        -122.8       217.0
+rst_n            -463.2                    -329.0                    -251.0
 ===============  ===========  ===========  ===========  ===========  ===========  ===========
 
 The clock-to-output times at 10 fF are listed in the following table,
@@ -339,16 +346,16 @@ earliest from the early model and latest from the model.
 ===============  ==================  ==================  ==================
 Ports            SS                  TT                  FF
 ===============  ==================  ==================  ==================
-m_axis_tdata     664.0 to 943.9      463.1 to 681.0      347.7 to 533.9
-m_axis_tuser     698.7 to 915.3      492.2 to 641.9      369.4 to 484.5
-m_axis_tlast     721.5 to 935.5      505.9 to 657.2      379.6 to 496.3
-m_axis_tvalid    684.2 to 907.6      483.8 to 645.7      368.6 to 495.4
-s_axis_tready    682.4 to 883.7      483.4 to 631.5      368.1 to 484.4
-scan_out         652.2 to 921.5      454.9 to 656.0      340.5 to 503.1
+m_axis_tdata     654.3 to 939.7      461.6 to 686.1      350.3 to 541.6
+m_axis_tuser     677.8 to 879.3      477.5 to 618.9      361.7 to 469.5
+m_axis_tlast     698.9 to 901.9      493.0 to 636.1      373.6 to 483.1
+m_axis_tvalid    701.8 to 882.0      497.4 to 618.1      380.4 to 469.5
+s_axis_tready    670.2 to 827.1      481.6 to 599.8      371.1 to 468.7
+scan_out         666.6 to 926.0      465.1 to 660.4      349.0 to 507.6
 ===============  ==================  ==================  ==================
 
 Times are in ps, from the models of ``make views``
-(``7_views.7753cd8cbba05fa3``), written under the sign-off SDC without
+(``7_views.213028f590c603ea``), written under the sign-off SDC without
 an input driver. The long hold times and clock-to-output times are the
 insertion delay of section 3.1 seen from the pin: a controller whose
 tree reaches the instance's clk pin about one mean insertion delay
@@ -371,9 +378,9 @@ sign-off load of 10 fF, keeping the tool's slope over the load, because
 the tool's tables came out 13 to 21 ps later than those arrivals. The
 run record Derated Timing Models describes the method and its check.
 
-The func models of ``7_views.7753cd8cbba05fa3`` were compared at SS,
+The func models of ``7_views.213028f590c603ea`` were compared at SS,
 TT and FF by ``make views-check`` with the flat block
-``6_final.72d7a655b3e0b76c`` and its SPEF, under the same port budgets,
+``6_final.94aeaf1e04755de1`` and its SPEF, under the same port budgets,
 once without input drivers and once with the BUFx4 drivers of func.sdc,
 the clk pin's included. The largest differences of model slack from
 flat slack at SS are listed in the following table. A positive
@@ -382,21 +389,24 @@ difference means that the model is optimistic.
 =====================  ===================  ===================  ===================  ===================
 Ports                  Setup, no drivers    Hold, no drivers     Setup, drivers       Hold, drivers
 =====================  ===================  ===================  ===================  ===================
-Inputs                 -2.5 to -0.8         -2.4 to -0.7         -2.6 to +0.0         -0.2 to +1.8
-scan_out               -2.4 to -1.2         -0.9 to +0.1         +4.3 to +5.5         -5.8 to -4.8
-s_axis_tready          -2.6                 -0.3                 +4.0                 -5.2
-m_axis                 -3.2 to -1.7         -0.3 to +0.8         +3.5 to +5.0         -5.2 to -4.1
+Inputs                 -2.0 to -0.7         -2.0 to -0.7         -6.7 to -4.8         +7.8 to +9.4
+scan_out               -2.5 to -1.1         -0.6 to +0.1         +11.1 to +12.9       -10.0 to -9.3
+s_axis_tready          -1.5                 -0.4                 +12.9                -10.3
+m_axis                 -2.8 to -0.6         -0.3 to +0.6         +11.6 to +13.8       -9.9 to -8.7
 =====================  ===================  ===================  ===================  ===================
 
-Without drivers, every port agrees within 3.2 ps at every corner (2.5 ps
+Without drivers, every port agrees within 2.8 ps at every corner (2.5 ps
 in release 1.1). With a driver on the clk pin, the outputs come out
-early in the models, by up to 5.5 ps at SS, 3.3 ps at TT and 2.2 ps at
-FF, because the driver then sees only the model's pin capacitance
-(1.79 fF at SS) instead of
-the block's clock input net. A controller that drives the clk pin from
-a BUFx4-class buffer must add 6 ps (SS), 4 ps (TT) or 3 ps (FF) to the
-models' setup slack at the outputs, and 2 ps to their hold slack at
-the inputs. rst_n is not in the table, because its bound is a path
+early in the models, by up to 13.8 ps at SS, 7.6 ps at TT and 4.1 ps at
+FF, and the inputs' hold slack reads high by up to 9.4 ps at SS,
+4.5 ps at TT and 2.3 ps at FF. The driver then sees only the model's
+pin capacitance (8.13 fF at SS) and not the resistance of the clock
+input net, which reaches two BUFx12 cells (section 3.2). In release 1.1
+and the first run of release 1.2 the pin drove one buffer, and the
+differences stayed under 6 ps. A controller that drives the clk pin
+from a BUFx4-class buffer must take 14 ps (SS), 8 ps (TT) or 5 ps (FF)
+from the models' setup slack at the outputs, and 10 ps (SS), 5 ps (TT)
+or 3 ps (FF) from their hold slack at the inputs. rst_n is not in the table, because its bound is a path
 exception in the flat block and a setup arc in the model, and the two
 do not compare.
 
@@ -407,18 +417,18 @@ because the paths are the same and only the budgets differ. In
 test_mode rst_n also reaches s_axis_tready and m_axis_tvalid through
 the handshake gates, and those combinational arcs are pessimistic in
 the models, as listed in the following table for the runs without
-input drivers. Their hold slack agrees within 0.3 ps.
+input drivers. Their hold slack agrees within 0.5 ps.
 
 =======  =====================================  =====================================
 Corner   Setup, rst_n to s_axis_tready          Setup, rst_n to m_axis_tvalid
 =======  =====================================  =====================================
-SS       -18.7                                  -13.6
-TT       -13.6                                  -9.8
-FF       -9.3                                   -7.5
+SS       -12.4                                  -18.8
+TT       -9.5                                   -12.4
+FF       -6.9                                   -8.8
 =======  =====================================  =====================================
 
 Differences are in ps, from ``make views-check`` on
-``7_views.7753cd8cbba05fa3``.
+``7_views.213028f590c603ea``.
 
 The models hold only the port arcs. Flat timing of the controller,
 with its own clock tree at the clk pin and its own extraction, can read
@@ -426,10 +436,10 @@ hold inside the macro 4 to 6 ps worse than the block alone, so the
 block keeps at least 6 ps of hold slack over the 8 ps uncertainty in
 every mode and at every corner (Alcester-LDPC Layered Non-Binary LDPC Decoder,
 section 7). Release 1.1 kept only +1.1 ps at SS (scan_in[5]) and left this to
-the controller. The run of release 1.2 keeps +23.4 ps at SS, +16.5 ps
-at TT and +8.2 ps at FF, the last on a scan chain hop between two clock
-gates, and no endpoint of any class is under 6 ps (run record Release
-1.2 Run, section 4). The controller's flat timing was not run here,
+the controller. Release 1.2 keeps +32.7 ps at SS, +19.2 ps at TT and
++8.4 ps at FF, the last on a scan chain hop between two clock gates,
+and no endpoint of any class is under 6 ps (run record Release 1.2
+Commit Run, section 5). The controller's flat timing was not run here,
 because no controller netlist exists.
 
 6. Power
@@ -445,8 +455,8 @@ leaves to the controller's grid are listed in the following table.
 =====  ============================  ==============================  ============================
 Rail   Own static drop               Left to the controller's grid   Run
 =====  ============================  ==============================  ============================
-VDD    0.66% (4.6 mV)                2.34% of the supply             sign-off of 6_final.72d7a65
-VSS    0.73% (5.1 mV)                2.27% of the supply             sign-off of 6_final.72d7a65
+VDD    0.64% (4.4 mV)                2.36% of the supply             sign-off of 6_final.94aeaf1
+VSS    0.79% (5.6 mV)                2.21% of the supply             sign-off of 6_final.94aeaf1
 =====  ============================  ==============================  ============================
 
 The worse rail is VSS, with its largest drop at the SRAM clock buffer
@@ -462,12 +472,12 @@ The power of one instance is listed in the following table.
 =================================  ===============  ==========================================
 Figure                             Value            Run
 =================================  ===============  ==========================================
-Workload at TT, total              81.8 mW          sign-off of 6_final.72d7a65 (estimate)
-Of it in the SRAMs                 56.2 mW          sign-off of 6_final.72d7a65 (estimate)
-Standard cells, workload           25.5 mW          sign-off of 6_final.72d7a65
-Leakage at TT                      1.23 mW          sign-off of 6_final.72d7a65 (estimate)
-Standard cells, full decode        34.2 mW          own idle-power check on 6_final.72d7a65
-Standard cells, idle slot          2.19 mW (6.4%)   own idle-power check on 6_final.72d7a65
+Workload at TT, total              81.8 mW          sign-off of 6_final.94aeaf1 (estimate)
+Of it in the SRAMs                 56.2 mW          sign-off of 6_final.94aeaf1 (estimate)
+Standard cells, workload           25.6 mW          sign-off of 6_final.94aeaf1
+Leakage at TT                      1.23 mW          sign-off of 6_final.94aeaf1 (estimate)
+Standard cells, full decode        34.3 mW          own idle-power check on 6_final.94aeaf1
+Standard cells, idle slot          2.30 mW (6.7%)   own idle-power check on 6_final.94aeaf1
 =================================  ===============  ==========================================
 
 The workload is the testbench's ``+test=workload`` run at 0.888 ns. The
@@ -475,19 +485,20 @@ SRAM power comes from the SRAMs' typical Liberty only, so the total and
 the leakage, most of which is in the SRAMs, are estimates. The idle
 figure is the standard-cell power while a converged codeword idles out
 its slot, and leaves the SRAMs out.
-Eight instances at the workload draw an estimated 654.0 mW, against
+Eight instances at the workload draw an estimated 654.6 mW, against
 703.1 mW with release 1.1, whose standard cells drew 31.6 mW each. The
 row-state clock gates and the clock pads at common branch points give
-the difference (run record Release 1.2 Run, section 5).
+the difference (run records Release 1.2 Run, section 5, and Release
+1.2 Commit Run, section 6).
 
 7. Blockages and Keep-outs
 ==========================
 
-The abstract of ``7_views.7753cd8cbba05fa3`` obstructs M1 to M9, and
+The abstract of ``7_views.213028f590c603ea`` obstructs M1 to M9, and
 the threshold-implant layers, over the whole outline from y 0 to
-143.987 um, except for the openings listed in the following table. The
-top 0.733 um of the outline holds no metal of the macro (0.796 um in
-release 1.1).
+143.924 um, except for the openings listed in the following table. The
+top 0.796 um of the outline holds no metal of the macro, as in release
+1.1.
 
 =====  ======================================  ==================================
 Layer  Opening                                 Purpose
@@ -505,18 +516,18 @@ The controller may not route over the macro on any layer, M8 and M9
 included, since the grid uses them. The distance from each edge of the
 outline to the nearest metal of the macro, pins' drawn metal included,
 is listed in the following table (um, from the GDS of
-``7_views.7753cd8cbba05fa3``).
+``7_views.213028f590c603ea``).
 
 =====  ======  ======  ======  ======
 Layer  West    East    South   North
 =====  ======  ======  ======  ======
 M1     2.160   2.160   2.151   2.151
-M2     0.571   0.103   1.926   0.756
-M3     0.180   0.108   0.091   0.739
-M4     0.060   0.066   0.096   0.744
-M5     0.144   2.160   0.016   0.733
-M6     2.652   2.827   2.496   1.392
-M7     2.663   4.053   4.638   2.021
+M2     0.571   0.103   1.692   0.801
+M3     0.144   0.108   0.091   0.796
+M4     0.060   0.066   0.096   0.936
+M5     1.968   2.160   0.016   0.925
+M6     2.652   2.923   2.304   1.136
+M7     2.663   4.053   3.509   1.317
 M8     2.631   2.160   4.060   6.860
 M9     4.060   6.266   2.151   2.151
 =====  ======  ======  ======  ======
@@ -560,34 +571,35 @@ func constraints assume.
 =======
 
 The macro has eight scan chains of SDFHx1 flops, chain k from
-scan_in[k] to scan_out[k]. In the run of release 1.2 every chain holds
-1,417 flops, 11,336 in all, as stitched at placement
-``3_place.e8615bf6f584fdaa`` by the method of the run record Scan
-Chains Stitched at Placement. The own scan check on 6_final.72d7a65
+scan_in[k] to scan_out[k]. In release 1.2 six chains hold 1,416 flops
+and two hold 1,417, 11,330 in all, as stitched at placement
+``3_place.9d272a6ed3293c13`` by the method of the run record Scan
+Chains Stitched at Placement. The own scan check on 6_final.94aeaf1
 shifted a pattern through the eight chains and found each of them
-intact, with 1,417 flops, each chain inverting. The two reset_sync
-flops are not on a chain.
+intact. The two reset_sync flops and the six flops of the reset tree
+are not on a chain. One flop of chain 4 (``_080841_``) is the kit's LVT
+SDFHx1, which the ECO stage took to mend the slew of its output net.
 
-The reset tree (its root and five leaves) was on the chains in release
-1.1 and in that run. A shift inside a test-mode reset then loads the
-tree with chain data, and the tree needs two capture edges with rst_n
-low to be asserted again. With one, s_axis_tready rose at the release
-in the gate simulation of 6_final.72d7a65 (design review R19). Commit
-``ff257b4`` keeps the six flops off the chains, which leaves chains of
-1,416 and 1,417 flops, 11,330 in all. Until a release carries it, a
-tester must give at least two capture edges with rst_n low after any
-shift inside a reset.
+The reset tree (its root and five leaves) is on the chains in release
+1.1. A shift inside a test-mode reset then loads the tree with chain
+data, and the tree needs two capture edges with rst_n low to be
+asserted again. With one, s_axis_tready rose at the release in the gate
+simulation of the first run of release 1.2 (design review R19). A
+tester of release 1.1 must give at least two capture edges with rst_n
+low after any shift inside a reset. Release 1.2 needs one.
 
 Shift runs with test_mode and scan_en at 1 and capture with test_mode
 at 1 and scan_en at 0, both at 200 MHz (5.0 ns), with the budgets of
-section 5.1. In both modes the sign-off of 6_final.72d7a65 found a
-worst setup slack at SS of +0.527 ns. The worst hold slack is +23.4 ps
-at SS, +16.5 ps at TT and +8.2 ps at FF, on the same paths as in func.
-A full load or unload takes 1,417 cycles, 7.09 us at 200 MHz. Every SDFHx1 has only an
-inverted output, so a chain inverts when its flops and inverters add up
-to an odd number. The pattern generator must take each chain's parity
-from the own scan check of the delivered netlist, which found all eight
-inverting on 6_final.72d7a65 and none on 6_final.6d1d013.
+section 5.1. In both modes the sign-off of 6_final.94aeaf1 found a
+worst setup slack at SS of +0.556 ns. The worst hold slack is +32.7 ps
+at SS, +19.2 ps at TT and +8.4 ps at FF, on the same paths as in func.
+A full load or unload takes 1,417 cycles, 7.09 us at 200 MHz. Every
+SDFHx1 has only an inverted output, so a chain inverts when its flops
+and inverters add up to an odd number. The pattern generator must take
+each chain's parity from the own scan check of the delivered netlist,
+which found chains 3 and 7 (1,417 flops) inverting and the other six
+not inverting on 6_final.94aeaf1, all eight inverting on the first run
+of release 1.2 and none on 6_final.6d1d013 of release 1.1.
 
 10. Latency for the Read Scheduler
 ==================================

@@ -110,7 +110,8 @@ Setup, func, SS                    +5.1 ps                      +0.2 ps
 Port-register skew                 25.3 ps                      29.5 ps
 Idle over full-decode power        4.8%                         6.7%
 Outline, pins, port budgets        as listed in section 2       unchanged
-Obstruction top edge               y 143.924 um                 y 143.987 um
+Abstract (LEF)                     views of 1.1                 the same, byte for byte
+clk pin capacitance, SS model      1.84 fF                      8.13 fF (two BUFx12)
 Hand-off SDC                       copies of the mode SDCs      one per mode and corner,
                                                                 reference pin resolved
 Reset tree on the scan chains      yes (6 flops)                no
@@ -132,6 +133,13 @@ it needs two capture edges with rst_n low to be asserted again (design
 review R19). A tester of 1.1 must give at least two capture edges with
 rst_n low after any shift inside a reset. Release 1.2 keeps the six
 flops off the chains, which leaves chains of 1,416 and 1,417 flops.
+
+The clk pin of release 1.2 drives two BUFx12 cells, the root of the
+register tree and the head of a delay string, so the models read the
+outputs up to 13.8 ps early in setup at SS, and the inputs' hold up to
+9.4 ps high, when the controller drives the pin from a BUFx4-class
+buffer (Alcester-LDPC Integration, section 5.3). Without a driver they
+agree with the flat block within 2.8 ps.
 
 One scan flop of release 1.2 (``_080841_``) is the kit's LVT twin of
 SDFHx1, which the ECO stage took to mend the slew of its output net

@@ -227,16 +227,36 @@ unknown after reset, SLVT 0.26% of cells, skew 58.1 ps at SS and
 48.4 ps at FF, idle 6.7%, utilization 51.94% against at most 53.5% at
 an aspect of 1.996, and 79,545 cells placed against a plan of 80,000.
 
-8. Not run
+8. Timing models against the flat block
+=======================================
+
+``make views-check`` ran after the sign-off run on the same build, in
+5 minutes. Without input drivers every port of every model agrees with
+the flat block within 2.8 ps at SS, TT and FF, apart from the test-mode
+arcs from rst_n, which are pessimistic by up to 18.8 ps as before. With
+the BUFx4 drivers of func.sdc, the clk pin's included, the models read
+the outputs early in setup by up to 13.8 ps at SS (7.6 at TT, 4.1 at
+FF) and the inputs' hold high by up to 9.4 ps at SS (4.5, 2.3), against
+5.5 and 1.8 ps in the first run of release 1.2. The clk pin now drives
+two BUFx12 cells, the root buffer and the head of a delay string that
+the tree builder added at the pin, where it drove one repair buffer
+before. The model's pin capacitance grew from 1.79 to 8.13 fF at SS,
+and the resistance of the wider input net is not in the model. The
+sign-off run times the flat block with its driver and is not affected.
+Alcester-LDPC Integration, section 5.3, gives the controller the
+margins to take from the models' slack. A single buffer at the pin,
+which would restore the earlier agreement, needs a new tree stage and
+was not made for this release.
+
+9. Not run
 ==========
 
-``make views-check`` ran after the sign-off run on the same build
-(Alcester-LDPC Integration, section 5.3). The chain order by clock gate
+The chain order by clock gate
 and a flow stage that inserts cells were not done. The controller's
 flat timing was not run, because no controller netlist exists.
 
-9. Layout
-=========
+10. Layout
+==========
 
 The final layout of this run, in the small picture that
 ``flow/final.tcl`` writes for the README, is shown below.

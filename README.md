@@ -60,8 +60,8 @@ timing and power figure through them is an estimate.
 Release 1.2 (commit `833ff78`, tag `v1.2`) is the release, and every
 figure in the table above is its own. It replaces release 1.1 (commit
 `fc3d6d9`, tag `v1.1`) in the same outline, with the same pins, port
-budgets and function. The commits after `833ff78` add records and
-documents only.
+budgets and function, and its LEF abstract is that of 1.1 byte for
+byte. The commits after `833ff78` add records and documents only.
 
 The two releases are compared in the following table. Each figure of
 1.1 is from the sign-off run of commit `046d1b6` (final
