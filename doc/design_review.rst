@@ -259,5 +259,6 @@ each one.
        from rst_n directly in test_mode, so its faults stay testable
        from the port.
      - Gate simulation of the placed netlist of commit ``ff257b4``, 24
-       of 24 runs, and of its final netlist
-       ``6_final.ffd5636e3ced8d4d`` in sign-off, every run
+       of 24 runs, of its final netlist
+       ``6_final.ffd5636e3ced8d4d`` in sign-off, every run, and of the
+       release 1.2 final netlist ``6_final.94aeaf1e04755de1``, 24 of 24

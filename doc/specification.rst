@@ -421,11 +421,11 @@ cycle later.
 
 A codeword that converges before its budget stops the decode clock
 gate and waits out the rest of its decode phase, so its slot keeps the
-length S(B). Standard-cell power in that wait is 4.8% of the power in a
-full decode (2.07 mW against 42.83 mW at TT, limit 15%), measured from
+length S(B). Standard-cell power in that wait is 6.7% of the power in a
+full decode (2.30 mW against 34.31 mW at TT, limit 15%), measured from
 the testbench's workload activity on the final netlist with its
 extracted wires (own idle-power check on run
-``6_final.6d1d0137946e9774``).
+``6_final.94aeaf1e04755de1`` of release 1.2; 4.8% in release 1.1).
 
 6.2 Latency
 -----------
