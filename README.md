@@ -101,7 +101,11 @@ slew limit at its driver by flavour, and took one scan flop to LVT in
 this run (`runs/release_833ff78.rst` section 2).
 
 Setup at SS is the thinnest margin, +0.2 ps on an input path from
-s_axis_tvalid, inside the 27 ps setup uncertainty. `make eco-insert`
+s_axis_tvalid, inside the 27 ps setup uncertainty. The clk pin drives
+two buffers in this run, so with a BUFx4 on clk the timing models read
+the outputs up to 13.8 ps early in setup at SS and the inputs' hold up
+to 9.4 ps high, and the controller must take that margin from the
+models' slack (`doc/integration.rst` section 5.3). `make eco-insert`
 inserts and resizes cells on a routed database and reroutes only their
 nets, in windows of the die with every other wire held. On a copy of
 an earlier 1.2 run's `5_eco.a7d55977c6e6747e` at a 9 ps margin it added
