@@ -83,14 +83,24 @@ set_global_routing_layer_adjustment M2 0.50
 set_global_routing_layer_adjustment M3-M7 0.25
 global_route -start_incremental
 
+# A functional ECO's cells come from its own script (ECO_INSERT_EDIT). It
+# runs once the incremental global route has started, which routes only
+# nets that change after that point, and ahead of the repair, so that its
+# cells are repaired, legalised and routed with the rest.
+if {[info exists ::env(ECO_INSERT_EDIT)]} {
+    source $::env(ECO_INSERT_EDIT)
+}
+set edit_cells [new_cells]
+dict set figures edit_cells $edit_cells
+
 # New nets have no parasitics until they are routed and extracted, so slew
 # and capacitance keep 10% in hand for their wires.
 repair_design -slew_margin 10 -cap_margin 10
-dict set figures slew_buffers [new_cells]
+dict set figures slew_buffers [expr {[new_cells] - $edit_cells}]
 
 # setup to the margin
 repair_timing -setup -setup_margin $setup_margin -max_utilization 75 -max_buffer_percent 2 -skip_gate_cloning
-dict set figures setup_buffers [expr {[new_cells] - [dict get $figures slew_buffers]}]
+dict set figures setup_buffers [expr {[new_cells] - $edit_cells - [dict get $figures slew_buffers]}]
 
 # hold cells freed as in the tree stage
 set hold_masters {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R}
@@ -98,7 +108,7 @@ foreach master $hold_masters {
     unset_dont_use [get_lib_cells */$master]
 }
 repair_timing -hold -hold_margin $margin -setup_margin $setup_margin -max_utilization 75 -max_buffer_percent 2
-dict set figures hold_buffers [expr {[new_cells] - [dict get $figures slew_buffers] - [dict get $figures setup_buffers]}]
+dict set figures hold_buffers [expr {[new_cells] - $edit_cells - [dict get $figures slew_buffers] - [dict get $figures setup_buffers]}]
 
 # ============================================================== endpoint cells
 # Endpoints that the repair leaves under the margin (RSZ-0064) get an HB1

@@ -145,6 +145,20 @@ lassign [$grid getGridPatternY 0] origin_y count_y step_y
 if {$origin_x || $origin_y || $step != $step_y} {
     fail "GCell grid from ($origin_x, $origin_y) with steps $step and $step_y"
 }
+# Starts go every ten GCells, and the last one puts the window on the
+# die's far edge, where the output stage lies.
+proc window_starts {size extent step} {
+    set starts {}
+    for {set start 0} {$start + $size <= $extent} {incr start [expr {10 * $step}]} {
+        lappend starts $start
+    }
+    set last [expr {($extent - $size) / $step * $step}]
+    if {$last > [lindex $starts end]} {
+        lappend starts $last
+    }
+    return $starts
+}
+
 set margin 3000
 set window {}
 set best 0
@@ -152,8 +166,8 @@ set best_area 0
 foreach {columns rows} {126 126 180 180 250 126 126 254 250 254} {
     set width  [expr {min($columns * $step, [$die xMax])}]
     set height [expr {min($rows * $step, [$die yMax])}]
-    for {set x0 0} {$x0 + $width <= [$die xMax]} {incr x0 [expr {10 * $step}]} {
-        for {set y0 0} {$y0 + $height <= [$die yMax]} {incr y0 [expr {10 * $step}]} {
+    foreach x0 [window_starts $width [$die xMax] $step] {
+        foreach y0 [window_starts $height [$die yMax] $step] {
             set box [window_box $x0 $y0 [expr {$x0 + $width}] [expr {$y0 + $height}] $die_box $step]
             set count [llength [nets_inside $spans $box $die_box $margin]]
             set area [expr {$width * $height}]

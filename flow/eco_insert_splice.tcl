@@ -47,14 +47,20 @@ if {$mismatched} {
 # ============================================================== against the input
 # Every net outside the routed set keeps exactly the wire of the input
 # database, and every net that lost its wire for rerouting has one again.
+# A net that an edit removed with its cells counts apart.
 set before [read_prints $build/5_eco_insert_input_prints.txt]
 set after  [wire_prints]
 set changed {}
 set kept_differs {}
+set removed {}
 foreach name [lsort -unique [concat [dict keys $before] [dict keys $after]]] {
     set old [expr {[dict exists $before $name] ? [dict get $before $name] : ""}]
     set new [expr {[dict exists $after $name] ? [dict get $after $name] : ""}]
     if {$old eq $new} {
+        continue
+    }
+    if {$new eq "" && [$block findNet $name] eq "NULL"} {
+        lappend removed $name
         continue
     }
     lappend changed $name
@@ -100,6 +106,7 @@ dict for {name print} $after {
 set figures [dict create \
     nets_spliced        [dict size $wires] \
     nets_changed        [llength $changed] \
+    nets_removed        [llength $removed] \
     nets_identical      $identical \
     splice_peak_mb      [peak_memory]]
 write_figures $reports/5_eco_insert_splice.txt $figures

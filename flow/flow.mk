@@ -141,11 +141,14 @@ $(FINAL_STAMP): $(ECO_STAMP) $(call flow_missing,6_final.gds)
 # rerouted (flow/eco_insert.tcl, run record ECO Insertion on the Routed
 # Block). The target is no input of the final stage, which keeps reading
 # 5_eco.odb. It reads 5_eco.odb, or the database given as ECO_INSERT_DB,
-# which then needs no flow stage. The router runs in windows of the die,
-# one session each, until every net is routed. An attempt that stops on a
-# pin without access point (DRT-1231) frees that cell's nets for the next
-# one, at most three times a window.
+# which then needs no flow stage, and writes to ECO_INSERT_DIR. A
+# functional ECO's edit script is given as ECO_INSERT_EDIT. The router
+# runs in windows of the die, one session each, until every net is routed.
+# An attempt that stops on a pin without access point (DRT-1231) frees that
+# cell's nets for the next one, at most three times a window.
 ECO_INSERT_DB     ?=
+ECO_INSERT_DIR    ?= $(FLOW_BUILD)
+ECO_INSERT_EDIT   ?=
 ECO_INSERT_INPUT  := $(or $(ECO_INSERT_DB),$(FLOW_BUILD)/5_eco.odb)
 ECO_INSERT_MARGIN ?= 9
 ECO_INSERT_SETUP_MARGIN ?= 3
@@ -158,34 +161,35 @@ ECO_INSERT_FILES  := 5_eco_insert.odb 5_eco_insert.spef 5_eco_insert_input.spef 
 .PHONY: eco-insert
 
 eco-insert: $(if $(ECO_INSERT_DB),,$(ECO_STAMP))
-	mkdir -p $(FLOW_LOGS)
-	rm -f $(addprefix $(FLOW_BUILD)/,$(ECO_INSERT_FILES)) $(FLOW_BUILD)/reports/5_eco_insert*
-	ECO_INSERT_DB=$(ECO_INSERT_INPUT) ECO_INSERT_SPEF=$(FLOW_BUILD)/5_eco_insert_input.spef \
-	    $(OPENROAD_ECO) flow/eco_insert_extract.tcl > $(FLOW_LOGS)/5_eco_insert_extract.log 2>&1 || \
-	    { tail -40 $(FLOW_LOGS)/5_eco_insert_extract.log; false; }
-	ECO_INSERT_INPUT=$(ECO_INSERT_INPUT) ECO_INSERT_MARGIN=$(ECO_INSERT_MARGIN) ECO_INSERT_SETUP_MARGIN=$(ECO_INSERT_SETUP_MARGIN) \
-	    $(OPENROAD_ECO) flow/eco_insert.tcl > $(FLOW_LOGS)/5_eco_insert.log 2>&1 || \
-	    { tail -40 $(FLOW_LOGS)/5_eco_insert.log; false; }
-	touch $(FLOW_BUILD)/5_eco_insert_freed.txt
+	mkdir -p $(ECO_INSERT_DIR)/logs
+	rm -f $(addprefix $(ECO_INSERT_DIR)/,$(ECO_INSERT_FILES)) $(ECO_INSERT_DIR)/reports/5_eco_insert*
+	ECO_INSERT_DB=$(ECO_INSERT_INPUT) ECO_INSERT_SPEF=$(ECO_INSERT_DIR)/5_eco_insert_input.spef \
+	    BUILD_DIR=$(ECO_INSERT_DIR) $(OPENROAD_ECO) flow/eco_insert_extract.tcl > $(ECO_INSERT_DIR)/logs/5_eco_insert_extract.log 2>&1 || \
+	    { tail -40 $(ECO_INSERT_DIR)/logs/5_eco_insert_extract.log; false; }
+	$(if $(ECO_INSERT_EDIT),ECO_INSERT_EDIT=$(ECO_INSERT_EDIT)) \
+	    ECO_INSERT_INPUT=$(ECO_INSERT_INPUT) ECO_INSERT_MARGIN=$(ECO_INSERT_MARGIN) ECO_INSERT_SETUP_MARGIN=$(ECO_INSERT_SETUP_MARGIN) \
+	    BUILD_DIR=$(ECO_INSERT_DIR) $(OPENROAD_ECO) flow/eco_insert.tcl > $(ECO_INSERT_DIR)/logs/5_eco_insert.log 2>&1 || \
+	    { tail -40 $(ECO_INSERT_DIR)/logs/5_eco_insert.log; false; }
+	touch $(ECO_INSERT_DIR)/5_eco_insert_freed.txt
 	for window in $$(seq 1 $(ECO_INSERT_WINDOWS)); do \
 	    for attempt in 1 2 3 4; do \
-	        log=$(FLOW_LOGS)/5_eco_insert_route_$${window}_$$attempt.log; \
+	        log=$(ECO_INSERT_DIR)/logs/5_eco_insert_route_$${window}_$$attempt.log; \
 	        ECO_INSERT_WINDOW=$$window ECO_INSERT_ATTEMPT=$$attempt \
-	            $(OPENROAD_ECO) flow/eco_insert_route.tcl > $$log 2>&1 && break; \
+	            BUILD_DIR=$(ECO_INSERT_DIR) $(OPENROAD_ECO) flow/eco_insert_route.tcl > $$log 2>&1 && break; \
 	        pins=$$(sed -n 's/.*DRT-1231\] Pin \(.*\) does not have access point.*/\1/p' $$log); \
 	        if [ -z "$$pins" ] || [ $$attempt -eq 4 ]; then tail -40 $$log; exit 1; fi; \
-	        echo "$$pins" >> $(FLOW_BUILD)/5_eco_insert_freed.txt; \
+	        echo "$$pins" >> $(ECO_INSERT_DIR)/5_eco_insert_freed.txt; \
 	    done; \
-	    grep -q '^nets_left  *0$$' $(FLOW_BUILD)/reports/5_eco_insert_route_$${window}_$$attempt.txt && break; \
+	    grep -q '^nets_left  *0$$' $(ECO_INSERT_DIR)/reports/5_eco_insert_route_$${window}_$$attempt.txt && break; \
 	    if [ $$window -eq $(ECO_INSERT_WINDOWS) ]; then echo "nets left after $$window windows"; exit 1; fi; \
 	done
-	$(OPENROAD_ECO) flow/eco_insert_splice.tcl > $(FLOW_LOGS)/5_eco_insert_splice.log 2>&1 || \
-	    { tail -40 $(FLOW_LOGS)/5_eco_insert_splice.log; false; }
-	ECO_INSERT_DB=$(FLOW_BUILD)/5_eco_insert.odb ECO_INSERT_SPEF=$(FLOW_BUILD)/5_eco_insert.spef \
-	    $(OPENROAD_ECO) flow/eco_insert_extract.tcl > $(FLOW_LOGS)/5_eco_insert_extract_after.log 2>&1 || \
-	    { tail -40 $(FLOW_LOGS)/5_eco_insert_extract_after.log; false; }
-	$(OPENROAD_ECO) flow/eco_insert_report.tcl > $(FLOW_LOGS)/5_eco_insert_report.log 2>&1 || \
-	    { tail -40 $(FLOW_LOGS)/5_eco_insert_report.log; false; }
+	BUILD_DIR=$(ECO_INSERT_DIR) $(OPENROAD_ECO) flow/eco_insert_splice.tcl > $(ECO_INSERT_DIR)/logs/5_eco_insert_splice.log 2>&1 || \
+	    { tail -40 $(ECO_INSERT_DIR)/logs/5_eco_insert_splice.log; false; }
+	ECO_INSERT_DB=$(ECO_INSERT_DIR)/5_eco_insert.odb ECO_INSERT_SPEF=$(ECO_INSERT_DIR)/5_eco_insert.spef \
+	    BUILD_DIR=$(ECO_INSERT_DIR) $(OPENROAD_ECO) flow/eco_insert_extract.tcl > $(ECO_INSERT_DIR)/logs/5_eco_insert_extract_after.log 2>&1 || \
+	    { tail -40 $(ECO_INSERT_DIR)/logs/5_eco_insert_extract_after.log; false; }
+	BUILD_DIR=$(ECO_INSERT_DIR) $(OPENROAD_ECO) flow/eco_insert_report.tcl > $(ECO_INSERT_DIR)/logs/5_eco_insert_report.log 2>&1 || \
+	    { tail -40 $(ECO_INSERT_DIR)/logs/5_eco_insert_report.log; false; }
 
 # The ECO database goes through the final stage in a build folder of its
 # own, beside the flow's, so that sign-off can judge it with -D build.
