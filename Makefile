@@ -34,6 +34,7 @@ coverage:
 # ---------------------------------------------------------------- flow
 include flow/flow.mk
 include flow/views.mk
+include eco/eco.mk
 -include murphi/model.mk
 
 early: place
@@ -44,7 +45,8 @@ include scripts/checks.mk
 
 # Every stage from synthesis to GDS and the hand-off views, then the full
 # sign-off run, which compares the committed views, and the project's own
-# checks. A failing sign-off item does not stop the own checks, and the
+# checks, for release 1.2 and then for the release 1.3 ECO on its database
+# (eco/eco.mk). A failing sign-off item does not stop the own checks, and the
 # target fails if either failed.
 # SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv.
 SIGNOFF_ARGS ?=
@@ -53,6 +55,8 @@ signoff: flow views
 	status=0; \
 	signoff run $(CONFIG) -j $(CORES) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
+	$(MAKE) --no-print-directory eco-signoff || status=1; \
+	$(MAKE) --no-print-directory eco-own-checks || status=1; \
 	exit $$status
 
 record: flow views
@@ -66,7 +70,7 @@ eco-insert-signoff: eco-insert-final
 	    --out build/signoff/eco_insert -j $(CORES)
 
 # ---------------------------------------------------------------- continuous integration
-CI_STEPS := model-test mutants place early check-floorplan
+CI_STEPS := model-test mutants eco-bench place early check-floorplan
 
 ci:
 	@passed=0; failed=0; \

@@ -88,15 +88,17 @@ views-summary: views
 # The macro's Liberty and LEF in place of the block, against the flat block
 # with its SPEF, under each mode's SDC at each corner, with the input
 # drivers of the SDC and without them.
+VIEWS_CHECK_DIR ?= build/views_check
+
 views-check: views
 	pids=""; \
 	for corner in $(VIEWS_CORNERS); do \
 	    for mode in $(VIEWS_MODES); do \
-	        mkdir -p build/views_check/$$corner/$$mode; \
+	        mkdir -p $(VIEWS_CHECK_DIR)/$$corner/$$mode; \
 	        for variant in signoff ideal; do \
 	            for step in flat model; do \
-	                log=build/views_check/$$corner/$$mode/$${step}_$${variant}.log; \
-	                CORNER=$$corner MODE=$$mode STEP=$$step VARIANT=$$variant $(VIEWS_RUN) flow/views_check.tcl \
+	                log=$(VIEWS_CHECK_DIR)/$$corner/$$mode/$${step}_$${variant}.log; \
+	                VIEWS_CHECK_DIR=$(VIEWS_CHECK_DIR) CORNER=$$corner MODE=$$mode STEP=$$step VARIANT=$$variant $(VIEWS_RUN) flow/views_check.tcl \
 	                    > $$log 2>&1 || { tail -20 $$log; exit 1; }; \
 	            done; \
 	        done; \
@@ -106,6 +108,6 @@ views-check: views
 	status=0; for pid in $$pids; do wait $$pid || status=1; done; test $$status -eq 0
 	for corner in $(VIEWS_CORNERS); do \
 	    for mode in $(VIEWS_MODES); do \
-	        cat build/views_check/$$corner/$$mode/ports_signoff.txt build/views_check/$$corner/$$mode/ports_ideal.txt; \
+	        cat $(VIEWS_CHECK_DIR)/$$corner/$$mode/ports_signoff.txt $(VIEWS_CHECK_DIR)/$$corner/$$mode/ports_ideal.txt; \
 	    done; \
 	done

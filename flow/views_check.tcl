@@ -10,7 +10,7 @@ set variant $::env(VARIANT)
 set corner $::env(CORNER)
 set mode   $::env(MODE)
 set views  $build/views
-set work   build/views_check/$corner/$mode
+set work   [expr {[info exists ::env(VIEWS_CHECK_DIR)] ? $::env(VIEWS_CHECK_DIR) : "build/views_check"}]/$corner/$mode
 file mkdir $work
 
 # Sign-off reads the clock gate without its 'when' condition, as in the views.
