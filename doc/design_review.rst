@@ -10,9 +10,18 @@ readings that each worked concrete cases through it: ordinary
 operation, limits, errors and mode changes, and the budgets. A second
 reading of the plan added R13 and R14. Every finding below shows a
 failing case. R1 to R11, R13 and R14 changed the design. R12 did not,
-for the reason given. R15 and later were found after the RTL freeze,
+for the reason given. R15 to R19 were found after the RTL freeze,
 each with the report that shows it, and each changed the RTL without
-changing any expectation of the testbench.
+changing any expectation of the testbench. R20 to R24 come from two
+readings of the release 1.3 change, the first-iteration syndrome weight
+in status bits [31:24]: one of its RTL against the specification, and
+one of the bench patch before it was committed. The RTL reading worked
+through four lanes ending rows in one cycle, a budget of 1, early stops
+after iterations 0, 1 and 7, a freeze in the cycle a row ends, a reset
+in the first iteration and an access in the first cycle after it, a
+reset in the decode-start cycle, packets between codewords and during a
+decode, the status capture against the next decode start, the count of
+192 and power-up values, and found no fault in function there.
 
 The findings are listed in the following table. The last column names
 the testbench run (``+test=NAME``), assertion or flow run that covers
@@ -262,3 +271,64 @@ each one.
        of 24 runs, of its final netlist
        ``6_final.ffd5636e3ced8d4d`` in sign-off, every run, and of the
        release 1.2 final netlist ``6_final.94aeaf1e04755de1``, 24 of 24
+   * - R20
+     - Specification 5 said that every slot start clears the weight.
+       The RTL clears it at the decode start (``clear = rst || start``),
+       so after cw03 (weight 102) decode_core still holds 102 in slot
+       cycles 0 to 255 of the next slot, and a check written from the
+       text fails on correct RTL. The ports do not show it, because the
+       status word takes the weight two cycles before the slot ends.
+     - Low
+     - The text now names the decode start (slot cycle 255).
+     - Document only; no port test can see it
+   * - R21
+     - The interface said that a packet accepted during the decode of
+       codeword X applies from the next codeword's first beat. With
+       back-to-back traffic the first beat of X + 1 is transferred in
+       slot cycle 243 of X, before such a packet, so the packet first
+       applies to X + 2, as interface 2.2 states. The model-checking
+       record also left the new field out of the list of status fields
+       that its model omits.
+     - Low
+     - The interface now says that a packet changes the weight only
+       through the table of the codewords it applies to (section 2.2),
+       and the model-checking record names the field.
+     - ``config``: each codeword's weight against its own table, with
+       packets in iteration 0 and at the status capture
+   * - R22
+     - The sixteen new registers are plain flops outside the chains. In
+       a capture cycle that loads an output entry, entry bits 24 to 31
+       take status_checks[31:24], which no pattern sets, so the entry
+       captures an unknown value, and the weight's cone is not
+       observable in a single-capture pattern.
+     - Low
+     - Not changed, because restitching the chains would move their
+       hold-critical hops on the routed database. Integration section
+       9 lists the flops and the bits that the tester must mask.
+     - Own scan shift check on the ECO database: the eight chains stay
+       intact
+   * - R23
+     - The bench's three packets "at the status capture" were placed
+       around the discard-count capture, 220 cycles before the status
+       word takes the weight. A planted fault that zeroes the weight
+       when a packet is accepted in the real capture cycle passed every
+       run.
+     - Medium
+     - The packets now fall around the status word's capture edge
+       (bench function status_edge). With that change alone the same
+       planted fault fails the config run.
+     - ``config``
+   * - R24
+     - No bench run can show that the reset clears the count: the next
+       codeword's decode start clears it anyway, and no status beat can
+       leave in between. A planted fault that clears the count on the
+       decode start only passed every run. One new check (a status beat
+       of the codeword cut by the reset) cannot fail, because the reset
+       moves the output pointer past it.
+     - Medium
+     - None in the bench, since the bench may not reach inside the
+       design. An assertion in decode_core would need an RTL change to
+       the patch and a new ECO run, so it is listed as a miss. The
+       ports show what matters to the controller: the first codeword
+       after a reset reports its own weight.
+     - ``reset``, for the codeword after the reset only

@@ -580,6 +580,13 @@ intact. The two reset_sync flops and the six flops of the reset tree
 are not on a chain. One flop of chain 4 (``_080841_``) is the kit's LVT
 SDFHx1, which the ECO stage took to mend the slew of its output net.
 
+Release 1.3 adds sixteen plain flops outside the chains, the eight of
+decoder.first_weight and output_unit.status_checks[31:24], because the
+ECO leaves the chains as stitched. Their cones cannot be observed in a
+single-capture pattern, and in a capture cycle that loads an output
+entry, bits 24 to 31 of output_unit.entry take an unknown value. The
+tester must mask those bits of the entries in capture.
+
 The reset tree (its root and five leaves) is on the chains in release
 1.1. A shift inside a test-mode reset then loads the tree with chain
 data, and the tree needs two capture edges with rst_n low to be
@@ -627,6 +634,27 @@ The latency holds while the controller accepts all 73 output beats of a
 codeword within one slot. A codeword may end early on convergence, but
 its output still leaves at L(B). A wait at the output port delays the
 codeword and every later slot by the length of the wait.
+
+From release 1.3, bits [31:24] of the status beat carry the
+codeword's first-iteration syndrome weight: the number of the 192
+check rows that did not hold in the decoder's first iteration
+(Alcester-LDPC Interface, section 3). It leaves in the same beat and
+at the same latency as the other status fields, so the read scheduler
+can decide what to do with a codeword that did not converge without
+decoding it again. A small weight says that the reads were close to a
+codeword and the decode failed on few symbols, where a soft read, which
+gives the decoder more reliability for each bit, is the better next
+step. A weight near 168, seven eighths of the rows, which is what a
+word unrelated to the code gives, says that the reads were far from
+any codeword, as when the read levels have drifted, where a read retry
+at other levels is the better step. The weight overlaps between
+codewords that converge and codewords that fail: in the model's test
+cases under the reset table, the noisy codewords that converge give 93
+to 135, the two whose reads all agree with the codeword give 0, and
+those that fail give 119 to 171. It also depends on the table of the
+configuration packet. The thresholds between the two steps must
+therefore come from the controller's own characterization of its
+flash, read with the table it uses.
 
 11. Summary File
 ================

@@ -138,7 +138,9 @@ Bits       Field
 [11:8]     Iteration budget of the codeword, 1 to 8
 [15:12]    Reserved, 0
 [23:16]    Number of failing checks, 0 to 192
-[31:24]    Reserved, 0
+[31:24]    First-iteration syndrome weight: the number of check rows whose
+           row syndrome was nonzero in iteration 0, 0 to 192 (section 3.5
+           of the specification)
 [39:32]    Codewords discarded for framing, saturating at 255. The count
            is taken into the status word, and cleared, in the third cycle
            of the slot's unload phase (or of its wait); a discard closed
@@ -146,6 +148,14 @@ Bits       Field
 [47:40]    Reserved, 0
 [63:48]    Slot count since reset, modulo 65,536 (0 for the first codeword)
 =========  ===============================================================
+
+The first-iteration syndrome weight in [31:24] is the field of release
+1.3, and in release 1.2 these bits read 0. Its rule is given in
+section 3.5 of the specification. It is valid in every status beat,
+for every budget and for a codeword that stops early. A reset in
+mid-slot loses the codeword being decoded with its status beat and
+clears the count. A configuration packet changes the weight only
+through the table of the codewords that it applies to (section 2.2).
 
 The first output beat of a codeword is valid L(B) cycles after the
 cycle in which its last input beat is transferred (section 6 of the

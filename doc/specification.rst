@@ -197,6 +197,19 @@ the output is a codeword of H. Decoding stops at convergence or after
 B iterations, whichever comes first. The output is the natural hard
 decision of each final posterior.
 
+The first-iteration syndrome weight W of a codeword is the number of
+the 192 check rows whose row syndrome syn (section 3.3, item 8) is
+nonzero in iteration 0. Each row's syndrome is taken on the posteriors
+as that row reads them. The decode is layered, so a row of layer l > 0
+reads posteriors that layers 0 to l - 1 of iteration 0 have already
+written back, and W is not the syndrome weight of the channel's hard
+decisions. W is 0 to 192. It is counted for every budget B of 1 to 8,
+takes no row of a later iteration, and is therefore the same at every
+budget. A codeword that stops early reports the W of its iteration 0,
+and one that converges at the end of iteration 0 reports 0. The
+decoder reports W in the status beat (Alcester-LDPC Interface, section
+3). This rule is the behaviour of release 1.3.
+
 3.6 Saturation
 --------------
 
@@ -388,6 +401,15 @@ or write issues, the work in flight is discarded, and the clock gates
 of the lanes, rotators and message generators close until the slot's
 decode phase ends. Every slot start clears the valid bits, tokens and
 scoreboard (design-review finding R4).
+
+The four lanes end the rows of a row group in the same cycle. Until
+the last row group of iteration 0 has ended, the back end adds the
+number of those four rows whose syndrome is nonzero, 0 to 4, to the
+first-iteration weight of section 3.5. The reset and every decode start
+(slot cycle 255) clear the weight, and nothing else changes it until
+the next decode start. The output
+stage takes it into the status word with the other status fields,
+when the unload's count of failing checks is complete.
 
 6. Slot and latency
 ===================
