@@ -70,7 +70,7 @@ reason = "in test_mode reset_sync is bypassed, so the tester drives the reset tr
 start  = "$start"
 keep   = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 except = [
-    "decoder.first_weight*", "clkbuf_entry",
+    "decoder.first_weight*", "clkbuf_entry", "clkbuf_0_clk", "delaybuf_37_core_clk",
     "output_unit.status_checks[24]*", "output_unit.status_checks[25]*", "output_unit.status_checks[26]*",
     "output_unit.status_checks[27]*", "output_unit.status_checks[28]*", "output_unit.status_checks[29]*",
     "output_unit.status_checks[30]*", "output_unit.status_checks[31]*",
@@ -83,7 +83,7 @@ except = [
     "_131648_", "_131649_", "_131650_", "_131651_", "_131652_", "_131653_",
     "_131654_", "_131655_", "_131656_", "_131657_", "_131658_", "_131659_",
 ]
-reason = "the sixteen registers of the syndrome weight are new sinks of the decode and unload trees, clkbuf_entry is the new clock entry cell at the clk pin, and the 48 gates (24 AND3 and 24 AO21) fed only the D pins of output_unit.entry bits 24 to 31, whose new cones replace them"
+reason = "the sixteen registers of the syndrome weight are new sinks of the decode and unload trees, clkbuf_entry is the new clock entry cell at the clk pin, which now drives clkbuf_0_clk and delaybuf_37_core_clk in place of the pin, and the 48 gates (24 AND3 and 24 AO21) fed only the D pins of output_unit.entry bits 24 to 31, whose new cones replace them"
 
 # ---------------------------------------------------------------- ECO targets
 # The patch's cone is 200 gates, 16 registers and the entry cell (217
