@@ -315,8 +315,8 @@ each one.
        run.
      - Medium
      - The packets now fall around the status word's capture edge
-       (bench function status_edge). With that change alone the same
-       planted fault fails the config run.
+       (bench function status_edge). A one-line form of the same change
+       made the planted fault fail the config run.
      - ``config``
    * - R24
      - No bench run can show that the reset clears the count: the next

@@ -172,3 +172,33 @@ the die area by sizing the core from the fixed outline (run records
 Clock Branches: Long Wires and Single-Branch Trims, and Full Run at
 the Fixed Outline), and the model accuracy by the derated libraries and
 the early model (run record Derated Timing Models).
+
+6. Release 1.3 Candidate
+========================
+
+Release 1.3 is made as an ECO on the routed database of release 1.2,
+and is not yet released. It adds the first-iteration syndrome weight
+to status bits [31:24] (Alcester-LDPC Interface, section 3) and drives
+exactly one cell, a BUFx12 placed at the pin, from clk (Alcester-LDPC
+Integration, section 3.2). The outline, pins, port budgets, clock and
+every locked limit are those of 1.2, and the LEF abstract of 1.3 equals
+that of 1.2. Its views are committed under ``eco/views``.
+
+The candidate is the ECO of the scripts and patches of commit
+``ad65bca`` on ``5_eco.c07d1ee0a8c306cf``, which ``make flow`` rebuilt
+from an empty build folder at commit ``76cd058`` (run record Release
+1.3 ECO on the Rebuilt 1.2 Database). Its open items are listed in the
+following table.
+
+==========================  ==========================================  ==================
+Item                        Figure                                      Limit
+==========================  ==========================================  ==================
+Mutants caught              24 of 30 (control 15 of 20), as in 1.2      26 of 30
+Models with a driven clk    outputs 5.4 ps optimistic in setup at SS    3 ps
+One make signoff            not yet run in one piece from an empty      one run
+                            build folder
+==========================  ==========================================  ==================
+
+The sixteen new registers are plain flops outside the scan chains, and
+a tester must mask bits 24 to 31 of the output entries in capture
+(Alcester-LDPC Integration, section 9).

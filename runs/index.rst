@@ -86,6 +86,13 @@ release run of 833ff78          GDS, views   +0.2       n/a         +8.4 FF    0
 ECO insertion, no setup step    GDS          -0.7       n/a         +9.2 FF    0        0          89,030    11,496    19
 ECO insertion, splice stopped   ECO          +6.1 S     0 S         +9.2 S     0        stopped    n/a       n/a       19
 ECO insertion with setup step   GDS          +6.3       n/a         +9.2 FF    0        0          89,030    11,496    19
+ECO trial on 5_eco.6549f2d      ECO          +3.5 X     0 X         +8.9 X     0        0 router   n/a       n/a       20
+4_cts.4546d22978ecc880          clock tree   -8.9       -175.2      +1.3 FF    n/a      n/a        n/a       n/a       21
+5_route.7b8bb26aade40286        route        +3.6 GR    0 GR        +14.8 GR   0        0 router   n/a       n/a       21
+5_eco.c07d1ee0a8c306cf          ECO          +9.1 X     0 X         +3.6 X     0        0 router   n/a       n/a       21
+6_final.1b6628dadde6b05e        final        +9.1       0           +8.4 FF    0        0 router   89,030    11,496    21
+5_eco.d816b5fe85980fbc (1.3)    ECO          +4.8 X     0 X         +9.8 X     0        0 router   n/a       n/a       22
+6_final.75845754031e564d        final        +4.8       0           +10.0 FF   0        0 router   89,216    11,514    22
 ==============================  ===========  =========  ==========  =========  =======  =========  ========  ========  ====
 
 The clock-tree and routing figures are from the flow's own sessions on
@@ -195,6 +202,17 @@ figures are also in ``signoff.csv``, written by ``signoff run
     and failed sign-off's slack by 0.7 ps on an input path. The second
     stopped in the splice on two nets that had lost their wires. The
     third passed all 25 checks that its sign-off run was given.
+20. The release 1.3 edit on a copy of the release run's
+    ``5_eco.6549f2d086aa2b83`` through the ECO insertion, as a trial
+    (``eco_release_1_3.rst``, section 2). Before the window fix, 43
+    nets fitted no window and took twelve more.
+21. ``make flow`` of commit ``76cd058`` from an empty build folder, the
+    start of the release 1.3 ECO (``eco_release_1_3.rst``, section 3).
+    Its tree stage mirrored 30,551 instances against the release run's
+    30,552.
+22. The release 1.3 ECO on ``5_eco.c07d1ee0a8c306cf`` (``make
+    eco-final``), 234 cells added, 48 removed, 627 nets rerouted in two
+    windows (``eco_release_1_3.rst``, section 4).
 
 2. Records
 ==========
@@ -253,6 +271,9 @@ The runs that decided something have a record of their own:
   held as special. On ``5_eco.a7d55977c6e6747e`` it routed 73 nets in
   nine windows with no violation, and on the release run's ECO database
   it gave a database that passed sign-off with setup +6.3 ps at SS.
+* ``eco_release_1_3.rst``: release 1.3 as an ECO on the rebuilt 1.2
+  database, the cone copy and clock entry cell, the trial on the
+  release run's database and the ECO's sign-off.
 * ``eco_incremental.rst``: the ECO stage with new cells and rerouting
   of the touched nets, stopped in the router's first pass. S marks the
   ECO session's timing before the new wires were drawn.

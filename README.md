@@ -143,6 +143,48 @@ was made.
 There is one hierarchy level, so there is no flat timing across levels
 to run.
 
+## Release 1.3 ECO
+
+Release 1.3 adds the first-iteration syndrome weight to status bits
+[31:24] and drives exactly one cell, a BUFx12 at the pin, from clk. It
+is an ECO on the routed 1.2 database that make rebuilds: the 1.2 RTL,
+model, bench, cases, constraints and flow stay as they are,
+`eco/function.patch` and `eco/bench.patch` change a copy of them, and
+`eco/eco.mk` copies the changed registers' cones into the routed
+database, repairs, reroutes only the touched nets and signs the result
+off with its own configuration (`eco/alcester_ldpc_eco.toml`, the same
+locked limits, a frozen table and its own goals). Until 1.3 is released,
+1.2 is the release.
+
+The two are compared in the following table. The 1.2 figures are those
+of its release run above. The 1.3 figures come from the ECO on
+`5_eco.c07d1ee0a8c306cf`, which `make flow` rebuilt at commit `76cd058`
+(final `6_final.75845754031e564d`, views `7_views.1167f4bd37ee8133`),
+and from its second sign-off run (`runs/eco_release_1_3.rst`).
+
+| Figure | Limit | 1.2 | 1.3 | Run |
+|---|---|---|---|---|
+| Status bits [31:24] | none | reserved, 0 | first-iteration syndrome weight, 0 to 192 | sign-off bench, 15 of 15 |
+| Setup, func at SS, TT, FF | slack 0; ECO goal +3 ps at SS | +0.2, +119.6, +174.3 ps | +4.8, +132.5, +187.5 ps | sign-off |
+| Hold, func at SS, TT, FF | at least 6 ps | +32.7, +19.2, +8.4 ps | +34.4, +19.9, +10.0 ps | sign-off |
+| Standard-cell power, workload at TT | at most 26.9 mW | 25.6 mW | 25.65 mW | sign-off |
+| Cells added, removed | ECO goal at most 240 added | n/a | 234 (217 of the edit, 4 slew, 13 hold), 48 | sign-off frozen |
+| Nets rerouted | ECO goal at most 700 | n/a | 661 (627 selected by the stage) | sign-off frozen |
+| Router violations, windows, minutes | none | n/a | 0, 2 windows, 24.5 min on 4 threads | `make eco-final` |
+| Models with BUFx4 drivers on inputs and clk | 3 ps at every port | 13.8 ps (outputs, SS) | 5.4 ps (outputs, SS), inputs within 2.1 ps: open | `scripts/views_agreement.py` |
+| Models without drivers | 3 ps | 2.8 ps | 2.9 ps | `scripts/views_agreement.py` |
+| Skew over every sink, SS and FF | 80 ps | 58.1, 48.4 ps | 57.4, 48.3 ps | own checks |
+| Mutants, all and control | 26 of 30, 14 of 20 | 24, 15 | 24, 15, the same survivors | sign-off |
+| Frozen, equiv, goals | pass | n/a | pass | sign-off |
+
+The ECO's sign-off failed only mutants, which now has a pending row, and
+its own checks all passed on the ECO database. Its models still miss
+3 ps at the outputs at SS when a BUFx4 drives clk, which stands in the
+pending list (`views_agreement`), with its likely cause. The new
+registers are outside the scan chains (`doc/integration.rst` section
+9). The one `make signoff` from an empty build folder that rebuilds 1.2
+and runs both sign-offs has not been run in one piece.
+
 ## Release
 
 Release 1.2 is the commit tagged `v1.2`. It is not signed off, because
@@ -165,7 +207,8 @@ sign-off run. The LEF and Liberty files are also committed under
 
 The test command is `make ci`, which `.ci/run` calls after installing
 what it needs. It runs the model's self-test, the bench with coverage
-and mutants, the flow through placement, the early sign-off run on the
+and mutants, the release 1.3 patch's self-test and bench, the flow
+through placement, the early sign-off run on the
 placed database and the floorplan check, and ends with a line
 `N passed, N failed`.
 
@@ -180,7 +223,9 @@ Other targets:
 | `make eco-insert` | new and resized cells on the routed database, only their nets rerouted (not an input of the final stage) |
 | `make eco-insert-final`, `make eco-insert-signoff` | the final stage of the ECO database in `build/alcester_ldpc_eco_insert`, and sign-off of it |
 | `make views`, `make views-summary`, `make views-check` | hand-off views, their summary, and the models against the flat block |
-| `make signoff` | every stage from synthesis to GDS, the views, the full sign-off run and the own checks (`SIGNOFF_ARGS=--record` writes `runs/signoff.csv`) |
+| `make signoff` | every stage from synthesis to GDS, the views, the full sign-off run and the own checks, then the same for the release 1.3 ECO (`SIGNOFF_ARGS=--record` writes `runs/signoff.csv`) |
+| `make eco-tree eco-synth eco-final eco-views eco-signoff eco-own-checks eco-views-check` | the release 1.3 ECO in `build/alcester_ldpc_eco`: patched tree, synthesis, edit and routing to GDS, views, sign-off, own checks and the models against the flat block |
+| `make eco-bench` | the patched model's self-test and bench, as CI runs them |
 | `make own-checks` | scan shift, four-state reset, SLVT share, skew, idle power, outline, cell count |
 
 ## Tools
