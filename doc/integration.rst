@@ -225,6 +225,14 @@ tree builder added (delaybuf_37_core_clk). In the first run of release
 for a BUFx4-class driver at the pin, and a weaker driver adds its slew
 to every sink's arrival.
 
+From release 1.3 the pin drives exactly one cell, the BUFx12
+clkbuf_entry placed 3.5 um above the pin, which drives the two cells
+above. The pin's capacitance is then 1.56 fF in the SS model (1.64 fF
+at TT and 1.78 fF at FF). The entry cell moves every sink's arrival by
+its own delay, 19 ps at SS in the ECO's final stage (mean register
+arrival 543.7 to 562.7 ps), and the port budgets, which count from that
+arrival, move with it.
+
 4. Pins
 =======
 
@@ -406,7 +414,15 @@ and the first run of release 1.2 the pin drove one buffer, and the
 differences stayed under 6 ps. A controller that drives the clk pin
 from a BUFx4-class buffer must take 14 ps (SS), 8 ps (TT) or 5 ps (FF)
 from the models' setup slack at the outputs, and 10 ps (SS), 5 ps (TT)
-or 3 ps (FF) from their hold slack at the inputs. rst_n is not in the table, because its bound is a path
+or 3 ps (FF) from their hold slack at the inputs.
+
+With the single entry cell of release 1.3, the same comparison of the
+1.3 views with its flat block, judged by ``scripts/views_agreement.py``,
+gives the inputs within 2.1 ps at every corner with the BUFx4 drivers.
+The outputs still read early by up to 5.4 ps in setup at SS (3.4 ps at
+TT, 2.2 ps at FF) and late by up to 5.0 ps in hold, which misses the
+3 ps aimed at. Without drivers every port agrees within 2.9 ps (run
+record Release 1.3 ECO on the Rebuilt 1.2 Database, section 5.2). rst_n is not in the table, because its bound is a path
 exception in the flat block and a setup arc in the model, and the two
 do not compare.
 
