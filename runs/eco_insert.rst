@@ -419,6 +419,21 @@ rtl, routing, drc, lvs, ir and goals (5 of 5) are among them. The ECO
 database is not release 1.2, whose views and figures stay those of the
 release run.
 
+7.4 Functional edit of release 1.3
+----------------------------------
+
+The stage now takes a functional edit (``ECO_INSERT_EDIT``) and its own
+build folder (``ECO_INSERT_DIR``). Its first use, the release 1.3 ECO,
+showed two limits of the stage as it stood, which were mended (run
+record Release 1.3 ECO on the Rebuilt 1.2 Database, section 2). Nets
+made before ``global_route -start_incremental`` got no guides, so the
+edit runs after it. The window search started windows every ten GCells
+from the origin only, so no window reached the die's east edge, and 43
+nets near the output stage fell back to one net a window. Windows now
+also start on the east and north edges, and the edit's 627 nets routed
+in two windows. The splice check counts the nets of cells that an edit
+removed apart from changed wires.
+
 8. Not checked
 ==============
 
