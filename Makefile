@@ -46,8 +46,9 @@ include scripts/checks.mk
 # Every stage from synthesis to GDS and the hand-off views, then the full
 # sign-off run, which compares the committed views, and the project's own
 # checks, for release 1.2 and then for the release 1.3 ECO on its database
-# (eco/eco.mk). A failing sign-off item does not stop the own checks, and the
-# target fails if either failed.
+# (eco/eco.mk), with the agreement of its timing models with its flat block.
+# A failing sign-off item does not stop the own checks, and the
+# target fails if any of them failed.
 # SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv.
 SIGNOFF_ARGS ?=
 
@@ -57,6 +58,7 @@ signoff: flow views
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	$(MAKE) --no-print-directory eco-signoff || status=1; \
 	$(MAKE) --no-print-directory eco-own-checks || status=1; \
+	$(MAKE) --no-print-directory eco-views-check || status=1; \
 	exit $$status
 
 record: flow views

@@ -87,9 +87,10 @@ $(ECO_FINAL_STAMP): $(ECO_EDIT_STAMP) $(call eco_missing,6_final.gds)
 	touch $@
 
 # ================================================================ views
-# The release's views recipe, on the ECO's build folder.
+# The release's views recipe on the ECO's build folder, and slew axes in
+# its timing models (eco/views.mk).
 eco-views: $(ECO_FINAL_STAMP)
-	BUILD_DIR=$(ECO_BUILD) $(MAKE) --no-print-directory -f eco/views.mk views \
+	BUILD_DIR=$(ECO_BUILD) $(MAKE) --no-print-directory -f eco/views.mk views-slew \
 	    FLOW_BUILD=$(ECO_BUILD) FLOW_LOGS=$(ECO_LOGS) FINAL_HASH=$(ECO_FINAL_HASH)
 
 # ================================================================ sign-off
