@@ -414,15 +414,24 @@ and the first run of release 1.2 the pin drove one buffer, and the
 differences stayed under 6 ps. A controller that drives the clk pin
 from a BUFx4-class buffer must take 14 ps (SS), 8 ps (TT) or 5 ps (FF)
 from the models' setup slack at the outputs, and 10 ps (SS), 5 ps (TT)
-or 3 ps (FF) from their hold slack at the inputs.
+or 3 ps (FF) from their hold slack at the inputs. The slew effect that
+was found for release 1.3 (below) applies to the two buffers of 1.2
+too, and was not measured there. The 1.2 models stay as released.
 
-With the single entry cell of release 1.3, the same comparison of the
-1.3 views with its flat block, judged by ``scripts/views_agreement.py``,
-gives the inputs within 2.1 ps at every corner with the BUFx4 drivers.
-The outputs still read early by up to 5.4 ps in setup at SS (3.4 ps at
-TT, 2.2 ps at FF) and late by up to 5.0 ps in hold, which misses the
-3 ps aimed at. Without drivers every port agrees within 2.9 ps (run
-record Release 1.3 ECO on the Rebuilt 1.2 Database, section 5.2). rst_n is not in the table, because its bound is a path
+With the single entry cell of release 1.3 the pin sees a slew of about
+16 ps from a BUFx4 at SS, and the entry cell's delay grows with it (6 ps
+from an ideal edge). The 1.3 models therefore carry tables over the clk
+pin's slew for clock-to-output, insertion and checks, and over the
+input's slew for the checks, from the block's timing at slews of 0 to
+128 ps. Their clock-to-output tables also allow for the pin capacitance
+that a timer adds to the load. The same comparison of the 1.3 views
+with its flat block, judged by ``scripts/views_agreement.py``, agrees
+within 2.1 ps at every port, mode and corner with the BUFx4 drivers and
+within 2.0 ps without them (run record Release 1.3 Models over Clock
+Slew). A 1.3 controller therefore needs no margin for a BUFx4-class
+driver on clk beyond those 2.1 ps.
+
+rst_n is not in the table, because its bound is a path
 exception in the flat block and a setup arc in the model, and the two
 do not compare.
 

@@ -173,7 +173,7 @@ Clock Branches: Long Wires and Single-Branch Trims, and Full Run at
 the Fixed Outline), and the model accuracy by the derated libraries and
 the early model (run record Derated Timing Models).
 
-6. Release 1.3 Candidate
+7. Release 1.3 Candidate
 ========================
 
 Release 1.3 is made as an ECO on the routed database of release 1.2,
@@ -194,10 +194,14 @@ following table.
 Item                        Figure                                      Limit
 ==========================  ==========================================  ==================
 Mutants caught              24 of 30 (control 15 of 20), as in 1.2      26 of 30
-Models with a driven clk    outputs 5.4 ps optimistic in setup at SS    3 ps
 One make signoff            not yet run in one piece from an empty      one run
                             build folder
 ==========================  ==========================================  ==================
+
+The 1.3 timing models carry tables over the clk pin's slew and the
+inputs' slews, which the tool's models of 1.2 lack, and agree with the
+flat block within 2.1 ps with a BUFx4 on every input and clk (run
+record Release 1.3 Models over Clock Slew).
 
 The sixteen new registers are plain flops outside the scan chains, and
 a tester must mask bits 24 to 31 of the output entries in capture

@@ -93,6 +93,7 @@ ECO trial on 5_eco.6549f2d      ECO          +3.5 X     0 X         +8.9 X     0
 6_final.1b6628dadde6b05e        final        +9.1       0           +8.4 FF    0        0 router   89,030    11,496    21
 5_eco.d816b5fe85980fbc (1.3)    ECO          +4.8 X     0 X         +9.8 X     0        0 router   n/a       n/a       22
 6_final.75845754031e564d        final        +4.8       0           +10.0 FF   0        0 router   89,216    11,514    22
+7_views_slew.81607f6e5c57ed90   views        n/a        n/a         n/a        n/a      n/a        89,216    11,514    23
 ==============================  ===========  =========  ==========  =========  =======  =========  ========  ========  ====
 
 The clock-tree and routing figures are from the flow's own sessions on
@@ -213,6 +214,9 @@ figures are also in ``signoff.csv``, written by ``signoff run
 22. The release 1.3 ECO on ``5_eco.c07d1ee0a8c306cf`` (``make
     eco-final``), 234 cells added, 48 removed, 627 nets rerouted in two
     windows (``eco_release_1_3.rst``, section 4).
+23. The release 1.3 models with tables over clk and input slew (``make
+    eco-views`` at commit ``fa9d64b``), within 2.1 ps of the flat block
+    with the BUFx4 drivers (``views_slew_1_3.rst``).
 
 2. Records
 ==========
@@ -274,6 +278,9 @@ The runs that decided something have a record of their own:
 * ``eco_release_1_3.rst``: release 1.3 as an ECO on the rebuilt 1.2
   database, the cone copy and clock entry cell, the trial on the
   release run's database and the ECO's sign-off.
+* ``views_slew_1_3.rst``: why the 1.3 models missed 3 ps at the
+  outputs with a BUFx4 on clk, and their tables over clk and input
+  slew.
 * ``eco_incremental.rst``: the ECO stage with new cells and rerouting
   of the touched nets, stopped in the router's first pass. S marks the
   ECO session's timing before the new wires were drawn.

@@ -171,16 +171,19 @@ and from its second sign-off run (`runs/eco_release_1_3.rst`).
 | Cells added, removed | ECO goal at most 240 added | n/a | 234 (217 of the edit, 4 slew, 13 hold), 48 | sign-off frozen |
 | Nets rerouted | ECO goal at most 700 | n/a | 661 (627 selected by the stage) | sign-off frozen |
 | Router violations, windows, minutes | none | n/a | 0, 2 windows, 24.5 min on 4 threads | `make eco-final` |
-| Models with BUFx4 drivers on inputs and clk | 3 ps at every port | 13.8 ps (outputs, SS) | 5.4 ps (outputs, SS), inputs within 2.1 ps: open | `scripts/views_agreement.py` |
-| Models without drivers | 3 ps | 2.8 ps | 2.9 ps | `scripts/views_agreement.py` |
+| Models with BUFx4 drivers on inputs and clk | 3 ps at every port | 13.8 ps (outputs, SS) | 2.1 ps, with tables over clk and input slew | `scripts/views_agreement.py`, slew stamp `7_views_slew.81607f6e5c57ed90` |
+| Models without drivers | 3 ps | 2.8 ps | 2.0 ps | `scripts/views_agreement.py`, same stamp |
 | Skew over every sink, SS and FF | 80 ps | 58.1, 48.4 ps | 57.4, 48.3 ps | own checks |
 | Mutants, all and control | 26 of 30, 14 of 20 | 24, 15 | 24, 15, the same survivors | sign-off |
 | Frozen, equiv, goals | pass | n/a | pass | sign-off |
 
 The ECO's sign-off failed only mutants, which now has a pending row, and
-its own checks all passed on the ECO database. Its models still miss
-3 ps at the outputs at SS when a BUFx4 drives clk, which stands in the
-pending list (`views_agreement`), with its likely cause. The new
+its own checks all passed on the ECO database. The tool writes its
+models over the output load alone, and the entry cell's delay grows by
+6 ps at SS with the slew of a BUFx4 on clk. The 1.3 models therefore
+get tables over the clk and input slews from the block's own timing
+(`eco/views_slew.tcl`, `eco/views_slew.py`, run record
+`runs/views_slew_1_3.rst`), and `make eco-views-check` passes. The new
 registers are outside the scan chains (`doc/integration.rst` section
 9). The one `make signoff` from an empty build folder that rebuilds 1.2
 and runs both sign-offs has not been run in one piece.
