@@ -194,8 +194,8 @@ following table.
 Item                        Figure                                      Limit
 ==========================  ==========================================  ==================
 Mutants caught              24 of 30 (control 15 of 20), as in 1.2      26 of 30
-One make signoff            not yet run in one piece from an empty      one run
-                            build folder
+Rebuilt 1.2 models          differ from the release models by up to     equal
+                            31.2 ps (mirroring 30,551 against 30,552)
 ==========================  ==========================================  ==================
 
 The 1.3 timing models carry tables over the clk pin's slew and the

@@ -94,6 +94,9 @@ ECO trial on 5_eco.6549f2d      ECO          +3.5 X     0 X         +8.9 X     0
 5_eco.d816b5fe85980fbc (1.3)    ECO          +4.8 X     0 X         +9.8 X     0        0 router   n/a       n/a       22
 6_final.75845754031e564d        final        +4.8       0           +10.0 FF   0        0 router   89,216    11,514    22
 7_views_slew.81607f6e5c57ed90   views        n/a        n/a         n/a        n/a      n/a        89,216    11,514    23
+make signoff of d51b25a         det. route   stopped    stopped     stopped    n/a      stopped    n/a       n/a       24
+sign-off of 6_final.1b6628d     GDS, views   +9.1       n/a         +8.4 FF    0        0          89,030    11,496    24
+sign-off of 6_final.7584575     GDS, views   +4.8       n/a         +10.0 FF   0        0          89,216    11,514    24
 ==============================  ===========  =========  ==========  =========  =======  =========  ========  ========  ====
 
 The clock-tree and routing figures are from the flow's own sessions on
@@ -217,6 +220,10 @@ figures are also in ``signoff.csv``, written by ``signoff run
 23. The release 1.3 models with tables over clk and input slew (``make
     eco-views`` at commit ``fa9d64b``), within 2.1 ps of the flat block
     with the BUFx4 drivers (``views_slew_1_3.rst``).
+24. One ``make signoff SIGNOFF_ARGS=--record`` of ``623590f`` from an
+    empty build folder, after an attempt at ``d51b25a`` was killed for
+    memory in detailed routing (``signoff_623590f.rst``). 1.2 failed
+    rebuilt only, and the ECO was open on mutants only.
 
 2. Records
 ==========
@@ -281,6 +288,9 @@ The runs that decided something have a record of their own:
 * ``views_slew_1_3.rst``: why the 1.3 models missed 3 ps at the
   outputs with a BUFx4 on clk, and their tables over clk and input
   slew.
+* ``signoff_623590f.rst``: one make signoff of 1.2 and the 1.3 ECO
+  from an empty build folder, and the rebuilt 1.2 models that differ
+  from the release's.
 * ``eco_incremental.rst``: the ECO stage with new cells and rerouting
   of the touched nets, stopped in the router's first pass. S marks the
   ECO session's timing before the new wires were drawn.

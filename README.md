@@ -185,8 +185,17 @@ get tables over the clk and input slews from the block's own timing
 (`eco/views_slew.tcl`, `eco/views_slew.py`, run record
 `runs/views_slew_1_3.rst`), and `make eco-views-check` passes. The new
 registers are outside the scan chains (`doc/integration.rst` section
-9). The one `make signoff` from an empty build folder that rebuilds 1.2
-and runs both sign-offs has not been run in one piece.
+9). One `make signoff SIGNOFF_ARGS=--record` of commit `623590f` from an
+empty build folder (`runs/signoff_623590f.rst`, started again at the
+route stage after the first attempt was killed for memory) gave for the
+ECO SIGNOFF OPEN with only mutants open (28 passed; frozen, equiv,
+goals and rebuilt among them), the same ECO figures, passing own
+checks and models within 2.1 ps. Release 1.2 as rebuilt there gave
+SIGNOFF FAIL on rebuilt alone: its tree stage mirrors 30,551 instances
+on this machine against the release run's 30,552, so the rebuilt
+models differ from the committed release models by up to 31.2 ps. That
+miss is now a pending row. The 1.2 figures of that run were setup
++9.1 ps and hold +8.4 ps.
 
 ## Release
 
