@@ -325,7 +325,12 @@ that a shift inside a test-mode reset cannot release it (design review
 R19). It then runs
 timing-driven global placement at a target density of 0.60 with one
 site of padding on each side, repair_design, setup repair and detailed
-placement. Timing is taken at the slow corner with ideal clocks, the
+placement. Cells are then mirrored where that shortens their nets, in a
+second session that reads the placed database afresh, because the
+installed mirroring step breaks ties between nets of equal length by
+their addresses in memory, and only a session that has just read the
+database gives the same order each run (``runs/mirroring_repeat.rst``).
+Timing is taken at the slow corner with ideal clocks, the
 sign-off derates and uncertainty, and the clock gates in the paths.
 
 The results of run ``3_place.3e9ca048e6f2266d`` are listed in the
@@ -392,7 +397,8 @@ leaves late once routed. Then:
    input_stream registers on the west edge no longer arrive last.
 6. repair_clock_nets' buffers are swapped to RVT; setup repair and hold
    repair (hold buffers HB1xp67 and HB2xp67, 15 ps margin) run at both
-   corners, and the cells are legalized.
+   corners, and the cells are legalized. They are mirrored in a second
+   session, as in placement.
 
 The tree stage ``4_cts.85fa45eaaf64c58b`` gave the figures in the
 following table, at SS on the placement estimate.

@@ -114,37 +114,10 @@ set hold_buffers [expr {[llength [$block getInsts]] - $insts_before_hold}]
 
 # ============================================================== detailed placement
 detailed_placement
-optimize_mirroring
-check_placement
-global_connect
+write_db $build/4_cts_placed.odb
 
-# ============================================================== checks and reports
-estimate_parasitics -placement
-report_clock_skew -digits 1 > $reports/4_cts_skew.txt
-report_checks -path_delay max -group_path_count 10 -format full_clock_expanded \
-    -fields {slew cap fanout} -digits 1 > $reports/4_cts_setup.txt
-report_checks -path_delay min -group_path_count 10 -format full_clock_expanded \
-    -digits 1 > $reports/4_cts_hold.txt
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/4_cts_electrical.txt
-
-set clock_buffers 0
-foreach inst [$block getInsts] {
-    if {[regexp {^(clkbuf|clkload|clkpad)} [$inst getName]]} {
-        incr clock_buffers
-    }
-}
-set summary [open $reports/4_cts_summary.txt w]
-puts $summary [format "%-34s %12.1f ps" "setup WNS, flow.sdc, both corners" [expr {[sta::worst_slack_cmd max] * 1e12}]]
-puts $summary [format "%-34s %12.1f ps" "setup TNS, flow.sdc, both corners" [expr {[sta::total_negative_slack_cmd max] * 1e12}]]
-puts $summary [format "%-34s %12.1f ps" "hold WNS, flow.sdc, both corners" [expr {[sta::worst_slack_cmd min] * 1e12}]]
-puts $summary [format "%-34s %12.1f ps" "hold TNS, flow.sdc, both corners" [expr {[sta::total_negative_slack_cmd min] * 1e12}]]
-puts $summary [format "%-34s %12d" "cells before the tree" $cells_before]
-puts $summary [format "%-34s %12d" "cells after repair" [llength [$block getInsts]]]
-puts $summary [format "%-34s %12d" "clock buffers" $clock_buffers]
-puts $summary [format "%-34s %12d" "hold buffers" $hold_buffers]
-close $summary
-report_design_area
-check_macros
-check_supplies
-
-write_db $build/4_cts.odb
+# The mirroring session reports these two counts of this one.
+set counts [open $build/4_cts_counts.tcl w]
+puts $counts "set cells_before $cells_before"
+puts $counts "set hold_buffers $hold_buffers"
+close $counts

@@ -20,9 +20,9 @@ flow_hash = $(shell cat $(1) | sha256sum | cut -c1-16)
 
 SYNTH_INPUTS     := $(RTL_FILES) flow/synth.tcl flow/merge_liberty.py
 FLOORPLAN_INPUTS := flow/setup.tcl flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/pdn.tcl constraints/flow.sdc
-PLACE_INPUTS     := flow/setup.tcl flow/place.tcl flow/scan_swap.tcl flow/scan_stitch.tcl flow/report.tcl \
+PLACE_INPUTS     := flow/setup.tcl flow/place.tcl flow/place_mirror.tcl flow/scan_swap.tcl flow/scan_stitch.tcl flow/report.tcl \
                     flow/report_func.tcl flow/picture.tcl constraints/flow.sdc constraints/func.sdc
-CTS_INPUTS       := flow/setup.tcl flow/corners.tcl flow/cts.tcl flow/clock_balance.tcl flow/sram_clock.tcl flow/clock_pad.tcl \
+CTS_INPUTS       := flow/setup.tcl flow/corners.tcl flow/cts.tcl flow/cts_mirror.tcl flow/clock_balance.tcl flow/sram_clock.tcl flow/clock_pad.tcl \
                     flow/clock_trim.tcl \
                     flow/report_corner.tcl \
                     constraints/flow.sdc constraints/func.sdc
@@ -88,6 +88,7 @@ $(FLOORPLAN_STAMP): $(SYNTH_STAMP) $(call flow_missing,2_floorplan.odb)
 $(PLACE_STAMP): $(FLOORPLAN_STAMP) $(call flow_missing,3_place.odb)
 	mkdir -p $(FLOW_LOGS)
 	$(OPENROAD_RUN) flow/place.tcl > $(FLOW_LOGS)/3_place.log 2>&1 || { tail -40 $(FLOW_LOGS)/3_place.log; false; }
+	$(OPENROAD_RUN) flow/place_mirror.tcl > $(FLOW_LOGS)/3_place_mirror.log 2>&1 || { tail -40 $(FLOW_LOGS)/3_place_mirror.log; false; }
 	$(OPENROAD_RUN) flow/report_func.tcl > $(FLOW_LOGS)/3_place_func.log 2>&1 || { tail -20 $(FLOW_LOGS)/3_place_func.log; false; }
 	QT_QPA_PLATFORM=offscreen $(OPENROAD_RUN) flow/picture.tcl > $(FLOW_LOGS)/3_place_picture.log 2>&1 || { tail -20 $(FLOW_LOGS)/3_place_picture.log; false; }
 	rm -f $(FLOW_BUILD)/3_place.*.stamp
@@ -100,6 +101,7 @@ flow_corner = STAGE=$(1) MODE=$(2) CORNER=$(3) $(OPENROAD_RUN) flow/report_corne
 $(CTS_STAMP): $(PLACE_STAMP) $(call flow_missing,4_cts.odb)
 	mkdir -p $(FLOW_LOGS)
 	$(OPENROAD_RUN) flow/cts.tcl > $(FLOW_LOGS)/4_cts.log 2>&1 || { tail -40 $(FLOW_LOGS)/4_cts.log; false; }
+	$(OPENROAD_RUN) flow/cts_mirror.tcl > $(FLOW_LOGS)/4_cts_mirror.log 2>&1 || { tail -40 $(FLOW_LOGS)/4_cts_mirror.log; false; }
 	$(call flow_corner,4_cts,func,slow)
 	$(call flow_corner,4_cts,func,fast)
 	rm -f $(FLOW_BUILD)/4_cts.*.stamp

@@ -59,16 +59,4 @@ foreach blockage [[ord::get_db_block] getBlockages] {
     $blockage setSoft
 }
 detailed_placement
-optimize_mirroring
-check_placement
-global_connect
-
-# ============================================================== checks and reports
-estimate_parasitics -placement
-source flow/report.tcl
-check_macros
-check_supplies
-check_power_grid -net VDD
-check_power_grid -net VSS
-
-write_db $build/3_place.odb
+write_db $build/3_place_placed.odb
