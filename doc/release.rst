@@ -187,15 +187,18 @@ that of 1.2. Its views are committed under ``eco/views``.
 The candidate is the ECO of the scripts and patches of commit
 ``ad65bca`` on ``5_eco.c07d1ee0a8c306cf``, which ``make flow`` rebuilt
 from an empty build folder at commit ``76cd058`` (run record Release
-1.3 ECO on the Rebuilt 1.2 Database). Its open items are listed in the
-following table.
+1.3 ECO on the Rebuilt 1.2 Database). The flow of commit ``32d101c``,
+whose mirroring step repeats, gives the same 1.3 views byte for byte
+(run record Mirroring Step Made Repeatable). Its open items are listed
+in the following table.
 
 ==========================  ==========================================  ==================
 Item                        Figure                                      Limit
 ==========================  ==========================================  ==================
 Mutants caught              24 of 30 (control 15 of 20), as in 1.2      26 of 30
 Rebuilt 1.2 models          differ from the release models by up to     equal
-                            31.2 ps (mirroring 30,551 against 30,552)
+                            31.2 ps, since the release run's mirroring
+                            cannot be repeated (three attempts)
 ==========================  ==========================================  ==================
 
 The 1.3 timing models carry tables over the clk pin's slew and the

@@ -66,9 +66,16 @@ release run made it. They join the ECO stage's clock-trim procedures
 into one file, and the tree and ECO stages run again on the release
 run's inputs gave the same reports (`runs/repeat_833ff78.rst`). They
 also add the ECO insertion's setup step, final stage and sign-off
-target, and records and documents. The tree stage's mirroring step is
-not repeatable (30,552 or 30,553 instances from the same placement), so
-a new run of any commit can differ from the release run after it.
+target, and records and documents. The installed mirroring step breaks
+ties between nets of equal length by their addresses in memory, so in
+the release's scripts it did not repeat (30,551 to 30,553 instances from
+one placement). Since commit `32d101c` the placement and tree stages
+mirror in a session of their own, which repeats
+(`runs/mirroring_repeat.rst`). No run can give the release run's
+outcome again, so a rebuild differs from the release database from
+placement on, and the models that it writes differ from the committed
+1.2 models by up to 31.2 ps. That check, rebuilt, stays open in
+`signoff/pending` after three attempts.
 
 The two releases are compared in the following table. Each figure of
 1.1 is from the sign-off run of commit `046d1b6` (final
@@ -130,7 +137,7 @@ The design is not signed off. The sign-off run of release 1.2 ended
 
     SIGNOFF OPEN alcester_ldpc (not signed off): 27 passed; open: mutants
 
-and every own check passed. The one miss in `signoff/pending` is
+and every own check passed. Its one miss, a row of `signoff/pending`, is
 mutants: the benches catch 24 of 30 drawn mutants against 26 (15 of 20
 in control logic, which passes). Three attempts from the ports on each
 of the six survivors, listed in the pending row, did not reach them,
@@ -138,7 +145,8 @@ and the row gives the reason for each. The command's proof, which
 replaces a mutant that changes no output, stops after 20 s of CPU time
 and did not decide them. Raising patience from 3 to 10 left that limit
 as it was. The bench is locked for release 1.2, so no further attempt
-was made.
+was made. A rebuild of 1.2 also leaves rebuilt open, as described
+above.
 
 There is one hierarchy level, so there is no flat timing across levels
 to run.
@@ -195,7 +203,10 @@ SIGNOFF FAIL on rebuilt alone: its tree stage mirrors 30,551 instances
 on this machine against the release run's 30,552, so the rebuilt
 models differ from the committed release models by up to 31.2 ps. That
 miss is now a pending row. The 1.2 figures of that run were setup
-+9.1 ps and hold +8.4 ps.
++9.1 ps and hold +8.4 ps. The repeatable flow of commit `32d101c`
+rebuilt 1.2 (final `6_final.7b553e69e937b568`) with the same sign-off
+figures and the same miss, and its ECO wrote views equal to the
+committed 1.3 views byte for byte (`runs/mirroring_repeat.rst`).
 
 ## Release
 
