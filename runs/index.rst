@@ -97,6 +97,13 @@ ECO trial on 5_eco.6549f2d      ECO          +3.5 X     0 X         +8.9 X     0
 make signoff of d51b25a         det. route   stopped    stopped     stopped    n/a      stopped    n/a       n/a       24
 sign-off of 6_final.1b6628d     GDS, views   +9.1       n/a         +8.4 FF    0        0          89,030    11,496    24
 sign-off of 6_final.7584575     GDS, views   +4.8       n/a         +10.0 FF   0        0          89,216    11,514    24
+3_place.ad7cfe55a4a34883        placement    -0.1       -0.1        not run    n/a      n/a        79,545    10,584    25
+4_cts.0cf51263bc1cb7f5          clock tree   -8.9       -175.2      +1.3 FF    n/a      n/a        91,372    n/a       25
+5_route.05eada70b3c7eda0        route        +3.6 GR    0 GR        +14.8 GR   0        0 router   n/a       n/a       25
+5_eco.622b5d767119d4a1          ECO          +9.1 X     0 X         +3.6 X     0        0 router   n/a       n/a       25
+sign-off of 6_final.7b553e6     GDS, views   +9.1       n/a         +8.4 FF    0        0          89,030    11,496    25
+5_eco.11301b0a52bd7cc0 (1.3)    ECO          +4.8 X     0 X         +9.8 X     0        0 router   n/a       n/a       25
+sign-off of 6_final.2b73ea5     GDS, views   +4.8       n/a         +10.0 FF   0        0          89,216    11,514    25
 ==============================  ===========  =========  ==========  =========  =======  =========  ========  ========  ====
 
 The clock-tree and routing figures are from the flow's own sessions on
@@ -224,6 +231,11 @@ figures are also in ``signoff.csv``, written by ``signoff run
     empty build folder, after an attempt at ``d51b25a`` was killed for
     memory in detailed routing (``signoff_623590f.rst``). 1.2 failed
     rebuilt only, and the ECO was open on mutants only.
+25. The placement and tree stages with mirroring in a session of its
+    own (commit ``32d101c``), from ``2_floorplan.c2c21eb0bbee5ed7`` to
+    the views of 1.2 and of the 1.3 ECO (``mirroring_repeat.rst``).
+    Every figure equals the rebuild of note 21, and the ECO's views
+    equal the committed 1.3 views byte for byte.
 
 2. Records
 ==========
@@ -294,6 +306,9 @@ The runs that decided something have a record of their own:
 * ``eco_incremental.rst``: the ECO stage with new cells and rerouting
   of the touched nets, stopped in the router's first pass. S marks the
   ECO session's timing before the new wires were drawn.
+* ``mirroring_repeat.rst``: why the mirroring step of the placement
+  and tree stages did not repeat, the session of its own that makes it
+  repeat, and the three attempts at rebuilding release 1.2's models.
 * ``handoff_sdc_b90e2ce.rst``: the hand-off SDCs checked in plain sta
   on a clock-tree database and on the final database of the 1.2 run,
   the reference pin at each corner, and the check failing on a wrong

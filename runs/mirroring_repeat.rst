@@ -60,9 +60,9 @@ and the step alone does not, with or without address randomization.
 session that read nothing else, seven times: three with randomization,
 three without, and one without and with an added variable. Each
 mirrored 30,552 instances to 600,315.4 um, and the seven lists of
-instance orientations are equal. In a session that has just read a
-database its nets lie in memory in the order of their numbers, so the
-ties fall the same way each time.
+instance orientations are equal. A session that has just read a
+database creates its nets in the order of their numbers, which is the
+likely reason. The memory layout itself was not inspected.
 
 The placement and tree stages now end by writing the database
 (``3_place_placed.odb``, ``4_cts_placed.odb``) and mirror, check and
@@ -130,7 +130,18 @@ Its verdict was::
     mutants, rebuilt; not applicable: frozen, antenna, levels, faults,
     record
 
-The own checks of 1.2 and of the ECO passed.
+The own checks of 1.2 and of the ECO passed. The ECO's sign-off
+(``make eco-signoff eco-views-check SIGNOFF_ARGS=--record``) recorded
+the same rows of ``runs/signoff.csv`` as before and ended::
+
+    SIGNOFF OPEN alcester_ldpc_eco (not signed off): 28 passed; open:
+    mutants; not applicable: lock, antenna, levels, faults, record
+
+with frozen (7 of 7), equiv, goals (8 of 8) and rebuilt (19 of 19)
+passing. Its models agree with the flat block within 2.1 ps with the
+BUFx4 drivers and 2.0 ps without, at 2,868 port checks. A local run of
+``.ci/run`` at commit ``a1954b9`` in a new clone with an empty home
+folder gave 6 passed, 0 failed in 18.1 minutes.
 
 5. Release 1.2 as rebuilt
 =========================
