@@ -156,8 +156,9 @@ to run.
 Release 1.3 adds the first-iteration syndrome weight to status bits
 [31:24] and drives exactly one cell, a BUFx12 at the pin, from clk. It
 is an ECO on the routed 1.2 database that make rebuilds: the 1.2 RTL,
-model, bench, cases, constraints and flow stay as they are,
-`eco/function.patch` and `eco/bench.patch` change a copy of them, and
+model, bench, cases and constraints stay as they are, the flow changed
+only where its mirroring step moved to a session of its own
+(`runs/mirroring_repeat.rst`), `eco/function.patch` and `eco/bench.patch` change a copy of them, and
 `eco/eco.mk` copies the changed registers' cones into the routed
 database, repairs, reroutes only the touched nets and signs the result
 off with its own configuration (`eco/alcester_ldpc_eco.toml`, the same
