@@ -171,6 +171,11 @@ released database.
 6. Not run
 ==========
 
-Only the two mirroring steps were repeated within this record. The
-route stage and the stages after it ran once from the new tree
-database, and their repeat rests on the equal views above.
+Only the two mirroring steps were repeated in full within this record.
+A second route stage from the new tree database, in another working
+and build folder at 12 threads, wrote global-route and repair reports
+equal to the first run's byte for byte, and was stopped in detailed
+routing when the session's time ran out. The repeat of detailed
+routing and of the stages after it rests on the equal views above. No
+``make signoff`` of the changed flow from an empty build folder was
+run.
