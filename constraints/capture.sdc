@@ -7,9 +7,10 @@ create_clock -name core_clk -period 5000 [get_ports clk]
 set_clock_uncertainty -setup 27 [get_clocks core_clk]
 set_clock_uncertainty -hold  8  [get_clocks core_clk]
 
-# Scan capture: test mode with the functional path selected.
+# Scan capture. scan_en is left free, so that its edges into every SE pin
+# and clock-gate test enable are timed against its port budget. The shift
+# paths that this adds are timed at the same period in shift.
 set_case_analysis 1 [get_ports test_mode]
-set_case_analysis 0 [get_ports scan_en]
 
 # ============================================================== derates
 set_timing_derate -early 0.95 -cell_delay

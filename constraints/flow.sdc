@@ -76,14 +76,20 @@ set_max_delay 1776 -ignore_clock_latency -from [get_ports rst_n] -to $reset_pins
 set_false_path -hold -from [get_ports rst_n] -to $reset_pins
 
 # ============================================================== scan enable
-# scan_en switches only between shift and capture, which both run at 5.0 ns,
-# so its paths are bounded by that period rather than by core_clk.
-set_max_delay 5000 -from [get_ports scan_en]
+# scan_en switches only between shift and capture, which both run at 5.0 ns.
+# Capture times it with a 2,000 ps input budget, so its paths here are
+# bounded by the 3,000 ps left, plus the 355 ps input delay set above.
+set_max_delay 3355 -from [get_ports scan_en]
 
-# ============================================================== test-mode gate
-# In test_mode, rst_n holds m_axis_tvalid and s_axis_tready low through one
-# gate each. These port-to-port paths exist only with test_mode at 1, in
-# shift and capture, whose period is 5.0 ns, and case analysis removes them
-# in func. Left free here, they read as 200 ps setup misses against the
-# func budgets and drew repair onto the handshake paths.
-set_max_delay 5000 -from [get_ports {test_mode rst_n}] -to [get_ports {m_axis_tvalid s_axis_tready}]
+# ============================================================== reset entry
+# The fall of rst_n holds s_axis_tready and m_axis_tvalid low, and the stream
+# registers count transfers from those port values. It gets there through
+# reset_sync's asynchronous clear in func, which func.sdc gives two periods,
+# and through the bypass in test_mode, whose period is 5.0 ns. The timer
+# follows the clear only with these arcs enabled, and only reset_sync's two
+# flops have them. test_mode itself is held by case analysis in every
+# sign-off mode. Left free here, these paths read as setup misses against
+# the func budgets and draw repair onto the handshake paths.
+sta::set_preset_clr_arcs_enabled 1
+set_max_delay 1776 -ignore_clock_latency -from [get_ports rst_n]
+set_max_delay 5000 -from [get_ports test_mode]

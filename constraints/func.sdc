@@ -60,3 +60,20 @@ set reset_pins [get_pins {reset_synchronizer.first_stage_reg/RESETN reset_synchr
 set_max_delay 1776 -ignore_clock_latency -from [get_ports rst_n] -to $reset_pins
 # The release has no removal check either, for the same reason.
 set_false_path -hold -from [get_ports rst_n] -to $reset_pins
+
+# ============================================================== reset entry
+# The fall of rst_n also holds s_axis_tready and m_axis_tvalid low through
+# reset_sync's asynchronous clear, and the stream registers count transfers
+# from those port values. The timer follows a clear to the flop's output
+# only with these arcs enabled, and only reset_sync's two flops have them.
+sta::set_preset_clr_arcs_enabled 1
+# The input budget would leave 61 ps from the south edge to the west and
+# east ones, so the fall is given two periods. The ports are then held at 0
+# from the second edge after the one whose budget the fall meets, and the
+# interface states how early it must come to hold them at the first.
+set_max_delay 1776 -ignore_clock_latency -from [get_ports rst_n] \
+    -through [get_pins reset_synchronizer.second_stage_reg/QN]
+# A fall inside an edge's hold window may or may not make that edge E0, and
+# the reset that follows clears whatever the stream registers took at it.
+set_false_path -hold -from [get_ports rst_n] \
+    -through [get_pins reset_synchronizer.second_stage_reg/QN]

@@ -33,6 +33,7 @@ module alcester_ldpc (
   // ==========================================================================
 
   logic       rst_n_sync;
+  logic       reset_root;
   logic [4:0] rst;
 
   reset_sync reset_synchronizer (
@@ -47,17 +48,19 @@ module alcester_ldpc (
   ) reset_leaves (
     .clk        (clk),
     .rst_n_sync (rst_n_sync),
+    .root       (reset_root),
     .rst        (rst)
   );
 
-  // In test_mode both handshake outputs are also held low by rst_n itself,
-  // because a scan shift inside reset can load any value into the reset tree
-  // and into the registers behind these ports. rst_n_sync is rst_n there.
-  // In functional use scan_en is 0, and the outputs fall from the tree only,
-  // so that beats presented at E0 and E1 can still be transferred.
-  logic test_reset;
+  // Both handshake outputs are held low from the fall of rst_n until the
+  // tree's leaf takes over, in every mode. rst_n_sync falls with rst_n, since
+  // reset_sync clears asynchronously (and is rst_n itself in test_mode), and
+  // the root covers the edge after a one-edge pulse, before the leaf asserts.
+  // The stream units count transfers from the port values, so a beat that
+  // the port refused is never counted.
+  logic port_reset;
 
-  assign test_reset = test_mode && !rst_n_sync;
+  assign port_reset = !rst_n_sync || reset_root;
 
   // ==========================================================================
   // Input
@@ -78,7 +81,7 @@ module alcester_ldpc (
   stream_input input_stream (
     .clk               (clk),
     .rst               (rst[0]),
-    .test_reset        (test_reset),
+    .port_reset        (port_reset),
     .s_axis_tdata      (s_axis_tdata),
     .s_axis_tuser      (s_axis_tuser),
     .s_axis_tlast      (s_axis_tlast),
@@ -229,7 +232,7 @@ module alcester_ldpc (
     .clk               (clk),
     .rst               (rst[4]),
     .test_enable       (scan_en),
-    .test_reset        (test_reset),
+    .port_reset        (port_reset),
     .unload_start      (unload_start),
     .slot_last         (slot_last),
     .converged         (converged),

@@ -9,7 +9,7 @@ module output_stage
   input  logic         clk,
   input  logic         rst,
   input  logic         test_enable,
-  input  logic         test_reset,
+  input  logic         port_reset,
 
   input  logic         unload_start,
   input  logic         slot_last,
@@ -563,7 +563,7 @@ module output_stage
 
   assign issue = sending && (issue_count != 7'd73) && ({1'b0, count} + {2'd0, inflight} < 3'd3);
   assign head  = entry[read_pointer];
-  assign pop   = (count != 2'd0) && m_axis_tready;
+  assign pop   = m_axis_tvalid && m_axis_tready;
 
   assign incoming = inflight_status ? {status_slot, 8'd0, status_discards, 8'd0, status_checks}
                                    : buffer_read_data;
@@ -624,7 +624,7 @@ module output_stage
   assign m_axis_tdata  = head;
   assign m_axis_tuser  = entry_status[read_pointer];
   assign m_axis_tlast  = entry_status[read_pointer];
-  assign m_axis_tvalid = (count != 2'd0) && !rst && !test_reset;
+  assign m_axis_tvalid = (count != 2'd0) && !rst && !port_reset;
   assign output_busy   = sending;
 
   // ==========================================================================

@@ -7,10 +7,9 @@ module reset_tree #(
 ) (
   input  logic              clk,
   input  logic              rst_n_sync,
+  output logic              root,
   output logic [LEAVES-1:0] rst
 );
-
-  logic root;
 
   always_ff @(posedge clk) begin
     root <= !rst_n_sync;

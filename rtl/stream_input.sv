@@ -5,7 +5,7 @@
 module stream_input (
   input  logic        clk,
   input  logic        rst,
-  input  logic        test_reset,
+  input  logic        port_reset,
 
   input  logic [71:0] s_axis_tdata,
   input  logic        s_axis_tuser,
@@ -55,7 +55,7 @@ module stream_input (
   logic       missing_close;
   logic       extra_word;
 
-  assign transfer        = s_axis_tvalid && ready;
+  assign transfer        = s_axis_tvalid && s_axis_tready;
   assign beat_transfer   = transfer && !s_axis_tuser;
   assign config_transfer = transfer && s_axis_tuser;
   assign advance         = beat_transfer && !discarding;
@@ -248,7 +248,7 @@ module stream_input (
     end
   end
 
-  assign s_axis_tready = ready && !rst && !test_reset;
+  assign s_axis_tready = ready && !rst && !port_reset;
 
   // ==========================================================================
   // Checks
