@@ -67,8 +67,8 @@ reason = "in test_mode reset_sync is bypassed, so the tester drives the reset tr
 # The abstract and the timing models handed to the controller, from 'make views'.
 [[rebuilt]]
 committed = "views/alcester_ldpc.lef"
-built     = "build/alcester_ldpc/views/alcester_ldpc.lef"
+built     = "$build/views/alcester_ldpc.lef"
 
 [[rebuilt]]
 committed = "views/alcester_ldpc_*.lib"
-built     = "build/alcester_ldpc/views/alcester_ldpc_*.lib"
+built     = "$build/views/alcester_ldpc_*.lib"
