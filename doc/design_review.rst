@@ -22,6 +22,11 @@ in the first iteration and an access in the first cycle after it, a
 reset in the decode-start cycle, packets between codewords and during a
 decode, the status capture against the next decode start, the count of
 192 and power-up values, and found no fault in function there.
+R25 and R26 were reported against release 1.2 at its ports and in its
+sign-off constraints. R27 to R29 come from a reading of their change
+that worked pulses of one, two, three and eight edges in both modes
+through the RTL, with beats offered and output beats waiting, and
+recomputed each new bound.
 
 The findings are listed in the following table. The last column names
 the testbench run (``+test=NAME``), assertion or flow run that covers
@@ -332,3 +337,57 @@ each one.
        ports show what matters to the controller: the first codeword
        after a reset reports its own weight.
      - ``reset``, for the codeword after the reset only
+   * - R25
+     - rst_n low at E0 only, functional mode, output beats leaving one a
+       cycle: m_axis_tvalid is 1 at E0 and E1, so the host takes two
+       beats of a codeword that the reset then cuts. The same holds for
+       s_axis_tready, and a beat offered at E1 is taken and dropped by
+       the tree. In test_mode the ports read 0 at E0, but output_stage
+       pops an entry there and stream_input counts a beat that the port
+       refused.
+     - High
+     - The top gates both ports with reset_sync's output and the
+       tree's root in every mode, and the stream units take a transfer
+       and a pop from the port values (interface section 5).
+     - ``reset``, ``testmode`` and ``framing`` with the bench patch:
+       both ports at 0 at E0 and E1, directed cases of an output beat
+       held and leaving at E0, a codeword offered from E1, beats
+       offered at E0 and E1, and a one-beat frame across a one-edge
+       test-mode reset
+   * - R26
+     - Every sign-off mode held scan_en by case analysis, so no edge of
+       it was timed to the 11,330 SE pins or the 25 clock-gate test
+       enables, and the models gave it no arc.
+     - Medium
+     - capture.sdc leaves scan_en free, so capture times it with its
+       port budget (integration section 9).
+     - Sign-off timing in capture, and the scan_en arcs of the capture
+       models
+   * - R27
+     - The bound of two periods on the fall of rst_n through
+       reset_sync's second stage matched no path: the timer follows a
+       flop's clear arc only when asked to, so the fall to both ports
+       was untimed, and the exceptions check would have failed.
+     - High
+     - func.sdc and flow.sdc enable the clear arcs. Only reset_sync's
+       two flops have any.
+     - Sign-off exceptions and timing in func
+   * - R28
+     - A fall of rst_n that uses its whole 355 ps input budget after
+       the edge before E0 may reach the ports up to 443 ps after E0's
+       clock arrival under the two-period bound, so the ports read 0
+       from E1 and a beat can still be transferred at E0. One period
+       would leave 61 ps from the south edge to the west and east ones.
+     - Medium
+     - None in the design. The interface states how early the fall
+       must come for the ports to read 0 at E0, and the func models
+       carry the arc from rst_n to both ports. Listed as a miss.
+     - Sign-off timing of the bound. The bench checks at clock edges
+       only.
+   * - R29
+     - flow.sdc bounded scan_en at 5.0 ns from the flow's 355 ps input
+       delay, about 1.6 ns looser than capture's 2,000 ps budget, so
+       repair would accept paths that sign-off fails.
+     - Low
+     - The flow bounds scan_en at 3,355 ps.
+     - Sign-off timing in capture
