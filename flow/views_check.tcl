@@ -120,7 +120,7 @@ link_design views_top
 set mode_values [dict create \
     func    {          888     0          0        355    445  } \
     shift   {         5000     1          1       2000   2000  } \
-    capture {         5000     1          0       2000   2000  }]
+    capture {         5000     1          free    2000   2000  }]
 lassign [dict get $mode_values $mode] period test_value scan_value input_max output_max
 
 create_clock -name core_clk -period $period [get_ports clk]
@@ -128,23 +128,30 @@ set_propagated_clock [get_clocks core_clk]
 set_clock_uncertainty -setup 27 [get_clocks core_clk]
 set_clock_uncertainty -hold  8  [get_clocks core_clk]
 set_case_analysis $test_value [get_ports test_mode]
-set_case_analysis $scan_value [get_ports scan_en]
+if {$scan_value ne "free"} {
+    set_case_analysis $scan_value [get_ports scan_en]
+}
 set_load 10 [all_outputs]
 if {$variant eq "signoff"} {
     set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 }
 
 set inputs  [get_ports {s_axis_tdata* s_axis_tuser s_axis_tlast s_axis_tvalid m_axis_tready rst_n scan_in*}]
+if {$scan_value eq "free"} {
+    set inputs [concat $inputs [get_ports scan_en]]
+}
 set outputs [get_ports {s_axis_tready m_axis_tdata* m_axis_tuser m_axis_tlast m_axis_tvalid scan_out*}]
 set_input_delay  -clock core_clk -max [expr {$input_max + $reference_late}]  $inputs
 set_input_delay  -clock core_clk -min [expr {0 + $reference_early}]          $inputs
 set_output_delay -clock core_clk -max [expr {$output_max - $reference_late}] $outputs
 set_output_delay -clock core_clk -min [expr {0 - $reference_early}]          $outputs
 
-# In func, rst_n reaches only the reset synchronizer, whose exceptions
-# apply to the whole pin. In test_mode it also feeds the reset tree and
-# the handshake outputs, which are timed as ports there.
+# In func, rst_n reaches the reset synchronizer and, through its clear,
+# the handshake outputs and the stream registers, and the bound of the
+# func SDC applies to the whole pin. In test_mode it also feeds the reset
+# tree, and all of it is timed as ports there.
 if {$mode eq "func"} {
+    sta::set_preset_clr_arcs_enabled 1
     set_max_delay 1776 -ignore_clock_latency -from [get_ports rst_n]
     set_false_path -hold -from [get_ports rst_n]
 }
