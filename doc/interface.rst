@@ -30,8 +30,9 @@ m_axis_tready    in   1      east   Output handshake
 ===============  ===  =====  =====  ==========================================
 
 A transfer takes place at a rising edge of ``clk`` at which tvalid and
-tready are both 1. Both streams follow AXI4-Stream. The decoder never
-drops m_axis_tvalid before the transfer of a valid beat.
+tready are both 1. Both streams follow AXI4-Stream. Outside a reset,
+the decoder never drops m_axis_tvalid before the transfer of a valid
+beat.
 
 2. Input stream
 ===============
@@ -49,7 +50,8 @@ codeword fills 243 words.
 A codeword is valid only when s_axis_tlast is 1 on its 216th codeword
 beat and on no earlier one. The outcome of other framings is listed in
 the following table. A discarded codeword starts no slot, and the
-count of discarded codewords is reported in the next status beat.
+count of discarded codewords is reported in the status beat of the
+first slot whose count is taken after it (section 3).
 
 =====================================  ======================================
 Framing                                Outcome
@@ -99,7 +101,8 @@ specification's section 3.2.
 s_axis_tready does not depend on s_axis_tvalid, tdata, tuser or tlast.
 It is low in these cases:
 
-* while the reset tree is asserted (section 5);
+* during a reset, from the fall of rst_n until the release given in
+  section 5;
 * on the 216th codeword beat of a codeword (the beat that would close
   it), until the codeword's slot can start exactly as the previous slot
   ends, that is, until the previous slot has at most two cycles left;
@@ -110,6 +113,8 @@ It is low in these cases:
 * for one cycle after each codeword beat 8k (k = 1 to 26) that carries
   no tlast, because eight 72-bit beats fill nine words of the
   single-port input buffer and the ninth word is written in that cycle.
+
+It is 1 in every other cycle.
 
 With the previous slot's timing, the closing beat of a codeword is
 accepted at the earliest four cycles before the first output beat of
@@ -130,8 +135,9 @@ listed in the following table.
 =========  ===============================================================
 Bits       Field
 =========  ===============================================================
-[0]        Converged: the decode stopped at convergence (section 3.5 of
-           the specification)
+[0]        Converged: the rule of section 3.5 of the specification held
+           at the end of the last iteration performed, the budget's last
+           included
 [1]        Checks pass: all 192 checks hold on the output hard decisions
 [3:2]      Reserved, 0
 [7:4]      Iterations performed, 1 to 8
@@ -142,32 +148,43 @@ Bits       Field
            row syndrome was nonzero in iteration 0, 0 to 192 (section 3.5
            of the specification)
 [39:32]    Codewords discarded for framing, saturating at 255. The count
-           is taken into the status word, and cleared, in the third cycle
-           of the slot's unload phase (or of its wait); a discard closed
-           from that cycle on is reported in the next status beat
+           is taken into the status word, and cleared, two cycles after
+           the cycle in which the slot's unload falls due, whether the
+           unload starts in that cycle or waits. A discard decided by a
+           beat transferred in that cycle or later (section 2.1) is
+           reported in the next slot's status beat
 [47:40]    Reserved, 0
 [63:48]    Slot count since reset, modulo 65,536 (0 for the first codeword)
 =========  ===============================================================
 
 The first-iteration syndrome weight in [31:24] is the field of release
-1.3, and in release 1.2 these bits read 0. Its rule is given in
+1.3, and in releases 1.2 and 1.2.1 these bits read 0. Its rule is given in
 section 3.5 of the specification. It is valid in every status beat,
 for every budget and for a codeword that stops early. A reset in
-mid-slot loses the codeword being decoded with its status beat and
-clears the count. A configuration packet changes the weight only
-through the table of the codewords that it applies to (section 2.2).
+mid-slot loses the codeword being decoded with its status beat. A
+configuration packet changes the weight only through the table of the
+codewords that it applies to (section 2.2).
 
 The first output beat of a codeword is valid L(B) cycles after the
 cycle in which its last input beat is transferred (section 6 of the
 specification). The beats that follow leave one a cycle while
-m_axis_tready is 1. The fixed latency holds as long as the host accepts
-all 73 beats of each codeword within one slot. If a beat of the previous
-codeword has not been transferred by the start of the cycle in which a
-slot's unload phase is due, the unload waits, the slot ends later by
-the length of the wait, and
-the first beat of that codeword leaves L(B) plus the wait after its
-last input beat. The later slots move by the same amount, which the
-s_axis_tready hold-off on the next last beat absorbs.
+m_axis_tready is 1. A slot's unload falls due in slot cycle
+256 + D(B) (section 6.1 of the specification). If a beat of the
+previous codeword, its status beat included, has not been transferred
+by the start of that cycle, the unload waits, the slot ends later by
+the length of the wait, and the first beat of that codeword leaves
+L(B) plus the wait after its last input beat. The later slots move by
+the same amount, which the s_axis_tready hold-off on the next last beat
+absorbs.
+
+The latency therefore stays fixed as long as the host transfers the
+status beat of each codeword at most D(B') + 253 cycles after the cycle
+in which that codeword's first output beat is valid, where B' is the
+budget of the next codeword. This bound holds when the next slot starts
+as this one ends, and a later start of the next slot extends it by the
+same number of cycles. It is 226 cycles shorter than the next slot, so
+a host that takes each codeword's 73 beats within one slot can still
+delay the codewords that follow.
 
 4. Shared resources
 ===================
@@ -201,24 +218,46 @@ Configuration registers     A packet and a codeword's first beat are
 rst_n is asserted asynchronously. It reaches the control registers
 through reset_sync, which has two stages, and a reset tree of two
 pipeline stages. Let E0 be the first rising edge of ``clk`` at which
-rst_n is low. The tree's leaf is asserted after E1, and from the cycle
-after E1 s_axis_tready and m_axis_tvalid are 0. Beats transferred at
-E0 and E1 can be lost. Every output beat not yet transferred, the
-codeword being received and the codeword being decoded are lost. The
-configuration returns to its reset values.
+rst_n is low. The tree's leaf is asserted after E1.
+
+The fall of rst_n clears reset_sync at once (in test_mode its output
+is rst_n itself), and a gate at each of s_axis_tready and m_axis_tvalid
+holds the port at 0 from then until the leaf takes over, whatever the
+scan chains hold. The tree's root keeps both ports at 0 at E1 of a
+reset that is low at E0 only. Because the decoder counts a transfer
+only from the values at its ports, no beat is transferred at E0 or at
+any later edge of the reset, and the decoder sees exactly the transfers
+that the host sees. A beat transferred before E0 belongs to a codeword
+that the reset cuts and is lost with it. Every output beat not yet
+transferred, the codeword being received and the codeword being decoded
+are lost. The configuration returns to its reset values, and the
+discard count, the slot count and the first-iteration weight restart
+from 0.
+
+In functional mode the fall of rst_n is asynchronous. It reaches both
+ports through reset_sync's clear, from the south edge to the west and
+east ones, in at most 360 ps at SS in the sign-off run of release 1.2.1,
+and the func timing models carry this arc. Sign-off bounds the path at
+two periods (Alcester-LDPC Integration, section 5.1), so a fall within
+rst_n's 355 ps input budget after an edge holds both ports at 0 from the
+second edge after it. For the ports to read 0 at E0 as well, rst_n must
+fall at least 805 ps before E0, counted like the port budgets from the
+mean clock arrival at the registers, which leaves 83 ps after the edge
+before E0. After a later fall, E1 is the first edge at which both ports
+read 0, and a beat transferred at E0 is lost with its codeword. In
+test_mode rst_n is timed like the other test inputs, within the budgets
+of shift and capture.
 
 Let R0 be the first rising edge at which rst_n is high again. The leaf
 is released after R3, and s_axis_tready is 1 from the cycle after R4,
 so a beat offered in that cycle is transferred at R5. The first
-codeword after a reset is framed from its first beat; beats that
+codeword after a reset is framed from its first beat. Beats that
 belong to a codeword cut by the reset are discarded as in section 2.1.
 
 In test_mode, reset_sync is bypassed, so the tree follows rst_n with
-the two pipeline stages only. s_axis_tready and m_axis_tvalid are then
-also held at 0 by rst_n itself for as long as it is low, whatever the
-scan chains hold, because a scan shift inside reset can load any value
-into the tree and into the registers behind the ports. In functional
-use scan_en is 0, and both ports fall from the tree as described above.
+the two pipeline stages only. The leaf is then released after R1,
+s_axis_tready is 1 from the cycle after R2, and the first beat is
+transferred at R3.
 
 6. Registers
 ============

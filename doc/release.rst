@@ -1,21 +1,25 @@
 =====================================
-Alcester-LDPC Release 1.2
+Alcester-LDPC Release 1.2.1
 =====================================
 
 1. Release
 ==========
 
-Release 1.2 of the alcester_ldpc macro is the commit tagged ``v1.2``
-(``833ff78``). Its figures come from one ``make signoff
-SIGNOFF_ARGS=--record`` run in a fresh worktree of that commit with an
-empty build folder (run record Release 1.2 Commit Run). The commits
-after it add records and documents only, none of which is an input of
-a flow stage or of the views. The macro is delivered with the views of
-section 2 and the integration notes of Alcester-LDPC Integration.
+Release 1.2.1 of the alcester_ldpc macro is the commit tagged
+``v1.2.1``. Its flow stages ran from an empty build folder with the
+inputs of commit ``22c8d92``, and ``make signoff SIGNOFF_ARGS=--record``
+at commit ``c05659b`` found each stage up to date by its content stamp
+and ran the sign-off run and the own checks (run record Release 1.2.1:
+Reset Entry and scan_en, final ``6_final.bfdc96f7677096fb``, views
+``7_views.6351f0de663e5859``). The commits after ``c05659b`` change
+documents and records only, none of which is an input of a flow stage
+or of the views. The macro is delivered with the views of section 2 and
+the integration notes of Alcester-LDPC Integration.
 
-Release 1.2 replaces release 1.1 (tag ``v1.1``, commit ``fc3d6d9``) in
-the same outline, with the same pins, port budgets and function. The
-changes are listed in section 5.
+Release 1.2.1 replaces release 1.2 (tag ``v1.2``, commit ``833ff78``)
+in the same outline, with the same pins and port budgets. It holds both
+handshake ports at 0 from the fall of rst_n, and its capture mode times
+scan_en. The changes are listed in section 5.
 
 2. Views
 ========
@@ -65,16 +69,17 @@ Item                        Figure                              Limit
 Mutants caught              24 of 30 (control 15 of 20)         26 of 30
 ==========================  ==================================  ==================
 
-Setup at SS is the thinnest margin, +0.2 ps on an input path from
-s_axis_tvalid to the input buffer, inside the 27 ps setup uncertainty.
-The ECO stage swaps threshold flavours and trims clock branches. The
-separate target ``make eco-insert`` inserts and resizes cells on a
-routed database and reroutes only their nets, and was not used for
-this release. Run after the release on a copy of this release's ECO
-database, it gave a database with setup +6.3 ps at SS and hold +9.2 ps
-at FF that passed every sign-off check it was given (run record ECO
-Insertion on the Routed Block, section 7.3). That database is not
-release 1.2.
+The locked testbench's reset run expects output beats to go on at E0
+and E1, where the ports now read 0, so it fails on this RTL and stands
+in the pending list too. The bench, the gate simulation, coverage and
+mutants of the sign-off run use a copy with ``patches/bench.patch``
+applied, which checks both ports at 0 there.
+
+Setup at SS is the thinnest margin, +5.2 ps, inside the 27 ps setup
+uncertainty. In functional mode the ports read 0 at E0 only when rst_n
+falls within 83 ps after the edge before E0, and from E1 after a later
+fall within its input budget (design review R28, Alcester-LDPC
+Interface, section 5).
 
 4. Estimates
 ============
@@ -96,7 +101,37 @@ Port timing of the Liberty models    The derates are carried by scaled copies of
                                      with the flat block in func, shift and capture
 ===================================  ==================================================
 
-5. Changes from Release 1.1
+5. Changes from Release 1.2
+===========================
+
+The changes are listed in the following table. The figures of 1.2 are
+from its release run (final ``6_final.94aeaf1e04755de1``), and those of
+1.2.1 from the run of section 1.
+
+=================================  ===========================  ===========================
+Item                               Release 1.2                  Release 1.2.1
+=================================  ===========================  ===========================
+s_axis_tready, m_axis_tvalid 0     from the cycle after E1      from E0, in both modes
+Transfers counted inside           from the units' registers    from the port values
+Fall of rst_n to the two ports     not timed in func            at most 360 ps at SS,
+                                                                bounded at two periods
+scan_en in sign-off                held in every mode           timed in capture
+Setup, func, SS, TT, FF            +0.2, +119.6, +174.3 ps      +5.2, +103.6, +150.9 ps
+Hold slack, SS, TT, FF             +32.7, +19.2, +8.4 ps        +22.8, +15.7, +9.3 ps
+Setup, capture, SS                 +555.6 ps                    +425.4 ps (scan_en)
+Standard-cell power, workload      25.6 mW                      25.35 mW
+Port-register skew                 29.5 ps                      30.0 ps
+Outline, pins, port budgets        as listed in section 2       unchanged
+Abstract (LEF)                     views of 1.2                 obstructions end at
+                                                                143.879 um, not 143.924 um
+=================================  ===========================  ===========================
+
+The func and capture models of 1.2.1 carry arcs from rst_n to both
+ports, and the capture models carry setup and hold of scan_en. A
+controller that took beats at E0 or E1 of a reset from release 1.2 sees
+none there now. Its timing must meet scan_en's capture budget.
+
+6. Changes from Release 1.1
 ===========================
 
 The changes are listed in the following table. The figures of 1.1 are
@@ -149,7 +184,7 @@ One scan flop of release 1.2 (``_080841_``) is the kit's LVT twin of
 SDFHx1, which the ECO stage took to mend the slew of its output net
 (324.8 ps against 320 ps with the RVT flop, 265.9 ps with the LVT one).
 
-6. Changes from Release 1.0
+7. Changes from Release 1.0
 ===========================
 
 Release 1.0 (``v1.0``) was made from ``6_final.2d5c5a8da4f93e2a`` and
@@ -173,39 +208,15 @@ Clock Branches: Long Wires and Single-Branch Trims, and Full Run at
 the Fixed Outline), and the model accuracy by the derated libraries and
 the early model (run record Derated Timing Models).
 
-7. Release 1.3 Candidate
+8. Release 1.3 Candidate
 ========================
 
-Release 1.3 is made as an ECO on the routed database of release 1.2,
-and is not yet released. It adds the first-iteration syndrome weight
-to status bits [31:24] (Alcester-LDPC Interface, section 3) and drives
-exactly one cell, a BUFx12 placed at the pin, from clk (Alcester-LDPC
-Integration, section 3.2). The outline, pins, port budgets, clock and
-every locked limit are those of 1.2, and the LEF abstract of 1.3 equals
-that of 1.2. Its views are committed under ``eco/views``.
-
-The candidate is the ECO of the scripts and patches of commit
-``ad65bca`` on ``5_eco.c07d1ee0a8c306cf``, which ``make flow`` rebuilt
-from an empty build folder at commit ``76cd058`` (run record Release
-1.3 ECO on the Rebuilt 1.2 Database). The flow of commit ``32d101c``,
-whose mirroring step repeats, gives the same 1.3 views byte for byte
-(run record Mirroring Step Made Repeatable). Its open items are listed
-in the following table.
-
-==========================  ==========================================  ==================
-Item                        Figure                                      Limit
-==========================  ==========================================  ==================
-Mutants caught              24 of 30 (control 15 of 20), as in 1.2      26 of 30
-Rebuilt 1.2 models          differ from the release models by up to     equal
-                            31.2 ps, since the release run's mirroring
-                            cannot be repeated (three attempts)
-==========================  ==========================================  ==================
-
-The 1.3 timing models carry tables over the clk pin's slew and the
-inputs' slews, which the tool's models of 1.2 lack, and agree with the
-flat block within 2.1 ps with a BUFx4 on every input and clk (run
-record Release 1.3 Models over Clock Slew).
-
-The sixteen new registers are plain flops outside the scan chains, and
-a tester must mask bits 24 to 31 of the output entries in capture
-(Alcester-LDPC Integration, section 9).
+Release 1.3 was made as an ECO on the routed database of release 1.2
+and is not released. It adds the first-iteration syndrome weight to
+status bits [31:24] (Alcester-LDPC Interface, section 3) and drives
+exactly one cell, a BUFx12 placed at the pin, from clk. Its scripts,
+patches, configuration and views are kept under ``eco/`` and run at
+commit ``558af4f`` (run records Release 1.3 ECO on the Rebuilt 1.2
+Database and Mirroring Step Made Repeatable). Release 1.2.1 is a new
+layout without these changes, so its patches no longer apply as they
+stand, and the build and CI leave them out.

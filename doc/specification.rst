@@ -22,8 +22,8 @@ last input beat.
 
 The check rule is the min-max rule (High-Performance and
 Energy-Efficient Decoder Design for Non-Binary LDPC Codes, Section
-2.1.5), limited to configurations in which at most two other edges of
-a row deviate from their hard decisions.
+2.1.5), limited to at most two deviating edges of a row, in the
+simplified form of section 3.4.
 
 The main figures are listed in the following table.
 
@@ -458,8 +458,8 @@ latency from the last input beat to the first output beat is
 
   L(B) = S(B) + 4 cycles,
 
-as long as the host accepts each codeword's 73 output beats within
-one slot.
+as long as the host transfers each codeword's status beat within the
+bound of Alcester-LDPC Interface, section 3.
 
 6.3 Slot lengths
 ----------------
@@ -499,7 +499,10 @@ a synchronous reset from a pipelined, replicated reset tree. Datapath
 registers have none. While the tree is asserted, every clock gate in
 front of a control register is forced on and every SRAM enable is held
 low. In test_mode, reset_sync is bypassed so that the reset is
-controlled from rst_n.
+controlled from rst_n. The handshake outputs s_axis_tready and
+m_axis_tvalid are gated with reset_sync's output and the tree's root,
+so they fall with rst_n, before the leaf is asserted (Alcester-LDPC
+Interface, section 5).
 
 Each check lane and message generator also gates its row-state
 registers, which load once a row group (design-review finding R18).

@@ -104,6 +104,11 @@ sign-off of 6_final.7584575     GDS, views   +4.8       n/a         +10.0 FF   0
 sign-off of 6_final.7b553e6     GDS, views   +9.1       n/a         +8.4 FF    0        0          89,030    11,496    25
 5_eco.11301b0a52bd7cc0 (1.3)    ECO          +4.8 X     0 X         +9.8 X     0        0 router   n/a       n/a       25
 sign-off of 6_final.2b73ea5     GDS, views   +4.8       n/a         +10.0 FF   0        0          89,216    11,514    25
+3_place.410e66784fbca55c        placement    +0.7       0           not run    n/a      n/a        79,493    10,578    26
+4_cts.1c473eb82df1fa5a          clock tree   -10.2      -142.5      -4.3 FF    n/a      n/a        91,491    n/a       26
+5_route.dffd5c51a23a4caa        route        +7.4 GR    0 GR        +14.7 GR   0        0 router   n/a       n/a       26
+5_eco.b482bd5cbaee2fd0          ECO          +5.2 X     0 X         +4.8 X     0        0 router   n/a       n/a       26
+sign-off of 6_final.bfdc96f     GDS, views   +5.2       n/a         +9.3 FF    0        0          88,916    11,467    26
 ==============================  ===========  =========  ==========  =========  =======  =========  ========  ========  ====
 
 The clock-tree and routing figures are from the flow's own sessions on
@@ -236,6 +241,13 @@ figures are also in ``signoff.csv``, written by ``signoff run
     the views of 1.2 and of the 1.3 ECO (``mirroring_repeat.rst``).
     Every figure equals the rebuild of note 21, and the ECO's views
     equal the committed 1.3 views byte for byte.
+26. Release 1.2.1: both handshake ports held at 0 from the fall of
+    rst_n, transfers counted from the port values, and scan_en timed in
+    capture (commit ``22c8d92``), from an empty build folder to the
+    views, then ``make signoff SIGNOFF_ARGS=--record`` at ``c05659b``
+    (``release_1_2_1.rst``). Two earlier starts with other constraints
+    were stopped in placement and in the tree stage. Sign-off was open
+    on mutants only.
 
 2. Records
 ==========
@@ -309,6 +321,9 @@ The runs that decided something have a record of their own:
 * ``mirroring_repeat.rst``: why the mirroring step of the placement
   and tree stages did not repeat, the session of its own that makes it
   repeat, and the three attempts at rebuilding release 1.2's models.
+* ``release_1_2_1.rst``: the reset entry at the handshake ports and
+  scan_en in capture, the bench patch, the new layout and its
+  sign-off.
 * ``handoff_sdc_b90e2ce.rst``: the hand-off SDCs checked in plain sta
   on a clock-tree database and on the final database of the 1.2 run,
   the reference pin at each corner, and the check failing on a wrong

@@ -5,20 +5,20 @@ alcester_ldpc,bench_decode_start_ns,19340.2
 alcester_ldpc,bench_idle_end_ns,15271.4
 alcester_ldpc,bench_idle_start_ns,11719.4
 alcester_ldpc,bench_throughput_mbps,680.2
-alcester_ldpc,cell_area_um2,11495.3
+alcester_ldpc,cell_area_um2,11466.6
 alcester_ldpc,core_area_um2,39340.9
 alcester_ldpc,die_area_um2,41176.6
-alcester_ldpc,excepted_endpoints,12
-alcester_ldpc,exceptions,12
-alcester_ldpc,hold_slack_ns,0.008394
+alcester_ldpc,excepted_endpoints,524
+alcester_ldpc,exceptions,13
+alcester_ldpc,hold_slack_ns,0.009278
 alcester_ldpc,max_delays_ns,6.776
 alcester_ldpc,period_ns,0.888
-alcester_ldpc,power_mw,81.8219
-alcester_ldpc,setup_slack_ns,0.000207
-alcester_ldpc,standard_cell_power_mw,25.6072
-alcester_ldpc,synth_cells,74790
-alcester_ldpc,timed_endpoints,72072
-alcester_ldpc,wire_length_um,715078
+alcester_ldpc,power_mw,81.5812
+alcester_ldpc,setup_slack_ns,0.005176
+alcester_ldpc,standard_cell_power_mw,25.3463
+alcester_ldpc,synth_cells,74832
+alcester_ldpc,timed_endpoints,83427
+alcester_ldpc,wire_length_um,693335
 alcester_ldpc_eco,bench_cycles,43262
 alcester_ldpc_eco,bench_decode_end_ns,22892.2
 alcester_ldpc_eco,bench_decode_start_ns,19340.2
