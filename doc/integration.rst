@@ -14,11 +14,12 @@ are on the south edge.
 
 Every figure in this document names the run that made it. Layout and
 model figures come from ``make views`` (stamp
-``7_views.213028f590c603ea``) on the final database
-``6_final.94aeaf1e04755de1`` of release 1.2, which ``make signoff``
-built from an empty build folder at commit 833ff78 (run record Release
-1.2 Commit Run). The abstract is the same as that of release 1.1, byte
-for byte.
+``7_views.6351f0de663e5859``) on the final database
+``6_final.bfdc96f7677096fb`` of release 1.2.1, which ``make signoff``
+built at commit c05659b, its flow stages from an empty build folder
+(run record Release 1.2.1: Reset Entry and scan_en). The abstract
+differs from that of releases 1.1 and 1.2 only in the height of its
+obstructions (section 7).
 Sign-off and own-check figures name their database where they are
 given. The SRAMs have typical views only, which every
 corner reads, so every timing, power and IR figure that involves an
@@ -110,7 +111,7 @@ SRAMs                     fakeram_256x128.lib, fakeram7_64x256.lib,
 
 VT stands for RVT, LVT and SLVT, all three of which are read. The ECO
 stage takes a flop to LVT only where its output net would pass the slew
-limit otherwise. The kit's
+limit otherwise, which no net of release 1.2.1 did. The kit's
 libraries are read from its NLDM folder. The kit's clock gate passes no
 clock edge in OpenSTA while its ENA or SE input is held at 1, as SE is
 in shift, so the copy in the views has that arc's 'when' condition
@@ -136,7 +137,7 @@ constraints should leave the macro's port delays as the SDC sets them.
 ------------------------
 
 The outline and the core, from ``make views``
-(``7_views.213028f590c603ea``), are listed in the following table.
+(``7_views.6351f0de663e5859``), are listed in the following table.
 
 ==========================  ==================================
 Quantity                    Value
@@ -187,26 +188,26 @@ macro's own tree. The arrivals at the 11,347 sinks, from an ideal edge
 at the clk pin, are listed in the following table. The derated figures
 carry the sign-off derates (cell and net delays 0.95 early and 1.05
 late) and bound the arrivals that sign-off used. The Liberty models
-carry the derated earliest and latest arrival (within 1 ps of the
+carry the derated earliest and latest arrival (within 1.5 ps of the
 table), as min_clock_tree_path and max_clock_tree_path of the clk pin.
 
 =======  ==========  ==========  ==========  ================  ================
 Corner   Earliest    Latest      Mean        Earliest derated  Latest derated
 =======  ==========  ==========  ==========  ================  ================
-SS       468.1       543.2       507.5       444.7             570.3
-TT       335.9       392.1       363.3       319.1             411.7
-FF       257.1       313.2       279.6       244.2             328.8
+SS       457.6       533.0       495.3       434.7             559.7
+TT       328.9       384.3       353.0       312.5             403.5
+FF       251.8       301.7       270.2       239.2             316.8
 =======  ==========  ==========  ==========  ================  ================
 
-Times are in ps, from ``make views`` (``7_views.213028f590c603ea``).
+Times are in ps, from ``make views`` (``7_views.6351f0de663e5859``).
 Release 1.1 read 492.0 to 573.5 ps at SS (mean 521.9 ps, 284.1 ps at
-FF), so the controller's tree sees the macro about 14 ps earlier at SS
-and 5 ps earlier at FF. Sign-off drove the clk pin from a BUFx4 (the
+FF), so the controller's tree sees the macro about 27 ps earlier at SS
+and 14 ps earlier at FF. Sign-off drove the clk pin from a BUFx4 (the
 input driver of func.sdc), whose delay and slew raise the arrivals. The
-sign-off of 6_final.94aeaf1 found the register nearest the mean arrival
-at 536 ps at SS (380 ps at TT and 290 ps at FF), 28 ps later than the
-ideal edge at SS, against 10 ps in the first run of release 1.2,
-because the clk pin now drives two buffers (section 3.2).
+sign-off of 6_final.bfdc96f found the register nearest the mean arrival
+at 527 ps at SS (371 ps at TT and 282 ps at FF), 31 ps later than the
+ideal edge at SS, against 28 ps in release 1.2 and 10 ps in its first
+run, because the clk pin drives two buffers (section 3.2).
 
 The controller's tree must deliver the clk edge to each instance ahead
 of the controller's own registers by about the mean insertion delay, so
@@ -217,13 +218,14 @@ counted from the register nearest that mean.
 -------------
 
 The clk pin is a single M5 pin on the south edge. It has a capacitance
-of 8.13 fF in the SS model of ``7_views.213028f590c603ea`` (8.30 fF at
-TT and 8.56 fF at FF), and drives two BUFx12 cells, the root of the
-register tree (clkbuf_0_clk) and the head of a delay string that the
-tree builder added (delaybuf_37_core_clk). In the first run of release
-1.2 it drove one repair buffer (1.79 fF). The macro's tree was balanced
-for a BUFx4-class driver at the pin, and a weaker driver adds its slew
-to every sink's arrival.
+of 9.51 fF in the SS model of ``7_views.6351f0de663e5859`` (9.67 fF at
+TT and 9.94 fF at FF), and drives two BUFx12 cells, the root of the
+tree to the 25 clock gates (clkbuf_0_clk) and the head of a delay
+string that the tree builder added (delaybuf_35_core_clk), which leads
+to the ungated registers and five of the SRAMs. In the first run of
+release 1.2 it drove one repair buffer (1.79 fF). The macro's tree was
+balanced for a BUFx4-class driver at the pin, and a weaker driver adds
+its slew to every sink's arrival.
 
 From release 1.3 the pin drives exactly one cell, the BUFx12
 clkbuf_entry placed 3.5 um above the pin, which drives the two cells
@@ -241,7 +243,7 @@ arrival, move with it.
 
 The signal pins are listed by edge in the following table. Positions
 are the pin centres along the edge, from the instance's origin, in R0,
-as written by ``make views`` (``7_views.213028f590c603ea``). Each pin is
+as written by ``make views`` (``7_views.6351f0de663e5859``). Each pin is
 0.024 um wide and reaches 0.084 um into the outline.
 
 ===============  ===  =====  =====  =====  ============================
@@ -280,7 +282,7 @@ drawn metal in the merged layout.
 
 VDD and VSS are 26 straps each on M9, 1.6 um wide, from y 2.151 to
 142.569 um, as listed in the following table (abstract of
-``7_views.213028f590c603ea``).
+``7_views.6351f0de663e5859``).
 
 ======  =====  ==============================  ========
 Net     Layer  Left edges (um)                 Pitch
@@ -321,6 +323,19 @@ maximum and 0 minimum. rst_n reaches reset_sync under a bound of two
 periods (1,776 ps) in func and one period in shift and capture, and its
 release has no removal check, since reset_sync resolves it.
 
+The fall of rst_n also reaches s_axis_tready, m_axis_tvalid and the
+stream registers through reset_sync's asynchronous clear (section 8).
+In func, one period with the port budgets would leave 61 ps for that
+path from the south edge to the west and east edges, so sign-off gives
+the fall two periods there as well (1,776 ps from rst_n through
+reset_sync's second stage, with the clock latency ignored, and no hold
+check). The timer follows a flop's clear arc only when asked to, so
+func.sdc enables it, and only reset_sync's two flops have one. A fall
+that uses the whole input budget therefore holds the ports at 0 from
+E1, and Alcester-LDPC Interface, section 5 states how early it must
+come for E0. In shift and capture the path is timed as an ordinary port
+path at 5.0 ns under the budgets above, without an exception.
+
 5.2 Requirements at the clk pin
 -------------------------------
 
@@ -339,14 +354,20 @@ how long after the edge the input must stay.
 ===============  ===========  ===========  ===========  ===========  ===========  ===========
 Ports            Setup SS     Hold SS      Setup TT     Hold TT      Setup FF     Hold FF
 ===============  ===========  ===========  ===========  ===========  ===========  ===========
-s_axis_tdata     -53.6        405.5        -67.4        294.3        -65.6        233.9
-s_axis_tuser     -62.3        411.5        -64.1        299.5        -59.6        234.0
-s_axis_tlast     -78.9        387.6        -77.8        290.0        -72.0        232.4
-s_axis_tvalid    -46.5        387.8        -51.5        290.9        -47.8        229.9
-m_axis_tready    -153.4       350.0        -122.7       260.8        -102.0       208.1
-scan_in          -171.9       369.7        -142.4       270.7        -122.8       217.0
-rst_n            -463.2                    -329.0                    -251.0
+s_axis_tdata     -55.4        396.6        -57.7        287.8        -56.0        223.2
+s_axis_tuser     -75.2        434.8        -59.4        306.6        -42.6        229.6
+s_axis_tlast     -61.8        381.0        -63.4        279.2        -54.8        215.6
+s_axis_tvalid    -77.0        420.8        -57.0        297.7        -38.7        222.9
+m_axis_tready    -214.8       399.0        -160.7       289.6        -126.7       224.1
+scan_in          -151.4       383.3        -128.8       281.3        -106.7       223.4
+rst_n            209.4        383.7        154.8        279.6        131.0        220.2
 ===============  ===========  ===========  ===========  ===========  ===========  ===========
+
+The rst_n row is that of its fall, which the func models now time
+because the clear arcs of reset_sync are enabled (section 5.1). Its
+release needs -413.3 ps at SS, -297.2 ps at TT and -226.9 ps at FF. The
+func models also carry the fall of s_axis_tready and m_axis_tvalid from
+the fall of rst_n (section 5.3).
 
 The clock-to-output times at 10 fF are listed in the following table,
 earliest from the early model and latest from the model.
@@ -354,16 +375,16 @@ earliest from the early model and latest from the model.
 ===============  ==================  ==================  ==================
 Ports            SS                  TT                  FF
 ===============  ==================  ==================  ==================
-m_axis_tdata     654.3 to 939.7      461.6 to 686.1      350.3 to 541.6
-m_axis_tuser     677.8 to 879.3      477.5 to 618.9      361.7 to 469.5
-m_axis_tlast     698.9 to 901.9      493.0 to 636.1      373.6 to 483.1
-m_axis_tvalid    701.8 to 882.0      497.4 to 618.1      380.4 to 469.5
-s_axis_tready    670.2 to 827.1      481.6 to 599.8      371.1 to 468.7
-scan_out         666.6 to 926.0      465.1 to 660.4      349.0 to 507.6
+m_axis_tdata     640.3 to 932.1      455.9 to 690.4      349.8 to 555.2
+m_axis_tuser     709.4 to 897.5      501.7 to 631.0      382.0 to 479.0
+m_axis_tlast     708.6 to 896.6      501.1 to 630.3      381.5 to 478.4
+m_axis_tvalid    659.4 to 862.3      469.2 to 615.0      358.8 to 473.6
+s_axis_tready    617.8 to 838.5      436.1 to 600.7      331.3 to 467.7
+scan_out         678.6 to 900.5      472.8 to 638.9      354.1 to 488.4
 ===============  ==================  ==================  ==================
 
 Times are in ps, from the models of ``make views``
-(``7_views.213028f590c603ea``), written under the sign-off SDC without
+(``7_views.6351f0de663e5859``), written under the sign-off SDC without
 an input driver. The long hold times and clock-to-output times are the
 insertion delay of section 3.1 seen from the pin: a controller whose
 tree reaches the instance's clk pin about one mean insertion delay
@@ -386,37 +407,53 @@ sign-off load of 10 fF, keeping the tool's slope over the load, because
 the tool's tables came out 13 to 21 ps later than those arrivals. The
 run record Derated Timing Models describes the method and its check.
 
-The func models of ``7_views.213028f590c603ea`` were compared at SS,
+The func models of ``7_views.6351f0de663e5859`` were compared at SS,
 TT and FF by ``make views-check`` with the flat block
-``6_final.94aeaf1e04755de1`` and its SPEF, under the same port budgets,
+``6_final.bfdc96f7677096fb`` and its SPEF, under the same port budgets,
 once without input drivers and once with the BUFx4 drivers of func.sdc,
 the clk pin's included. The largest differences of model slack from
 flat slack at SS are listed in the following table. A positive
 difference means that the model is optimistic.
 
-=====================  ===================  ===================  ===================  ===================
-Ports                  Setup, no drivers    Hold, no drivers     Setup, drivers       Hold, drivers
-=====================  ===================  ===================  ===================  ===================
-Inputs                 -2.0 to -0.7         -2.0 to -0.7         -6.7 to -4.8         +7.8 to +9.4
-scan_out               -2.5 to -1.1         -0.6 to +0.1         +11.1 to +12.9       -10.0 to -9.3
-s_axis_tready          -1.5                 -0.4                 +12.9                -10.3
-m_axis                 -2.8 to -0.6         -0.3 to +0.6         +11.6 to +13.8       -9.9 to -8.7
-=====================  ===================  ===================  ===================  ===================
+==========================  ===================  ===================  ===================  ===================
+Ports                       Setup, no drivers    Hold, no drivers     Setup, drivers       Hold, drivers
+==========================  ===================  ===================  ===================  ===================
+Inputs                      -1.7 to +0.1         -1.6 to -0.7         -7.2 to -5.3         +8.4 to +11.4
+scan_out                    -2.5 to -1.7         -0.5 to 0.0          +11.9 to +12.7       -10.3 to -9.8
+s_axis_tready               +4.6                 -0.3                 +53.9                -11.4
+m_axis_tvalid               -1.6                 -0.8                 +37.4                -11.9
+m_axis tdata, tuser, tlast  -3.2 to -1.7         -0.9 to +0.1         +12.7 to +14.2       -10.6 to -9.6
+==========================  ===================  ===================  ===================  ===================
 
-Without drivers, every port agrees within 2.8 ps at every corner (2.5 ps
-in release 1.1). With a driver on the clk pin, the outputs come out
-early in the models, by up to 13.8 ps at SS, 7.6 ps at TT and 4.1 ps at
-FF, and the inputs' hold slack reads high by up to 9.4 ps at SS,
-4.5 ps at TT and 2.3 ps at FF. The driver then sees only the model's
-pin capacitance (8.13 fF at SS) and not the resistance of the clock
-input net, which reaches two BUFx12 cells (section 3.2). In release 1.1
-and the first run of release 1.2 the pin drove one buffer, and the
+The func models of release 1.2.1 carry arcs from rst_n to s_axis_tready
+and m_axis_tvalid for the fall of rst_n through reset_sync's clear,
+which in release 1.2 only the shift and capture models had. At SS the
+flat block's worst setup path at m_axis_tvalid is that fall, under its
+two-period bound (57.2 ps with drivers), while the model's worst is the
+clock arc, so its setup entry with drivers compares different paths.
+Its clock arc reads 80.2 ps flat and 94.5 ps in the model with
+drivers (+14.3 ps), like the other outputs. The setup slack of
+s_axis_tready at SS (64.4 ps flat with drivers, 102.2 ps without) was
+not split by path, so its clock arc at SS was not measured for release
+1.2.1. At TT and FF the clock arcs are the worst at both ports.
+
+Apart from the setup of s_axis_tready at SS, every port in the table
+agrees without drivers within 3.2 ps at every corner (2.8 ps in release
+1.2 and 2.5 ps in release 1.1). With a driver on the clk pin, the
+outputs come out early in the models, by up to 14.3 ps at SS, 7.5 ps at
+TT and 3.5 ps at FF, and the inputs' hold slack reads high by up to
+12.4 ps at SS, 6.3 ps at TT and 2.8 ps at FF, the largest at rst_n in
+shift and capture. The driver then sees only the model's pin
+capacitance (9.51 fF at SS) and not the resistance of the clock input
+net, which reaches two BUFx12 cells (section 3.2). In release 1.1 and
+the first run of release 1.2 the pin drove one buffer, and the
 differences stayed under 6 ps. A controller that drives the clk pin
-from a BUFx4-class buffer must take 14 ps (SS), 8 ps (TT) or 5 ps (FF)
-from the models' setup slack at the outputs, and 10 ps (SS), 5 ps (TT)
+from a BUFx4-class buffer must take 15 ps (SS), 8 ps (TT) or 4 ps (FF)
+from the models' setup slack at the outputs, and 13 ps (SS), 7 ps (TT)
 or 3 ps (FF) from their hold slack at the inputs. The slew effect that
-was found for release 1.3 (below) applies to the two buffers of 1.2
-too, and was not measured there. The 1.2 models stay as released.
+was found for release 1.3 (below) applies to the two buffers of 1.2.1
+too, and was not measured there. The 1.2.1 models are written as those
+of 1.2 were.
 
 With the single entry cell of release 1.3 the pin sees a slew of about
 16 ps from a BUFx4 at SS, and the entry cell's delay grows with it (6 ps
@@ -431,29 +468,36 @@ within 2.0 ps without them (run record Release 1.3 Models over Clock
 Slew). A 1.3 controller therefore needs no margin for a BUFx4-class
 driver on clk beyond those 2.1 ps.
 
-rst_n is not in the table, because its bound is a path
-exception in the flat block and a setup arc in the model, and the two
-do not compare.
+rst_n is not in the table. Its bound to reset_sync is a path exception
+in the flat block and a setup arc in the model, and the two do not
+compare. Its fall to the ports is bounded at 1,776 ps in both, but the
+model session puts the required time later by the clock arrival at the
+reference register (559.6 ps at SS with drivers), which
+-ignore_clock_latency leaves out of the flat session, so rst_n reads
++556.3 ps at SS. Less that arrival, the model reads the fall to
+m_axis_tvalid 3.3 ps slower than the flat block.
 
 The shift and capture models of the same views were compared in the
 same way at SS, TT and FF. At every port whose paths start or end at a
-register they agree with the flat block exactly as the func models do,
-because the paths are the same and only the budgets differ. In
-test_mode rst_n also reaches s_axis_tready and m_axis_tvalid through
-the handshake gates, and those combinational arcs are pessimistic in
-the models, as listed in the following table for the runs without
-input drivers. Their hold slack agrees within 0.5 ps.
+register, scan_en aside, they agree with the flat block exactly as the
+func models do, because the paths are the same and only the budgets
+differ. In test_mode rst_n also reaches s_axis_tready and m_axis_tvalid
+through the handshake gates, and the capture models now carry setup
+and hold of scan_en, which capture no longer holds at 0 (section 9).
+Those arcs are pessimistic in the models, as listed in the following
+table for the runs without input drivers. Their hold slack agrees
+within 1.5 ps.
 
-=======  =====================================  =====================================
-Corner   Setup, rst_n to s_axis_tready          Setup, rst_n to m_axis_tvalid
-=======  =====================================  =====================================
-SS       -12.4                                  -18.8
-TT       -9.5                                   -12.4
-FF       -6.9                                   -8.8
-=======  =====================================  =====================================
+=======  =============================  =============================  =============================
+Corner   Setup, rst_n to s_axis_tready  Setup, rst_n to m_axis_tvalid  Setup, scan_en in capture
+=======  =============================  =============================  =============================
+SS       -4.5                           -7.9                           -13.9
+TT       -3.5                           -5.9                           -13.4
+FF       -2.8                           -4.5                           -10.9
+=======  =============================  =============================  =============================
 
 Differences are in ps, from ``make views-check`` on
-``7_views.213028f590c603ea``.
+``7_views.6351f0de663e5859``.
 
 The models hold only the port arcs. Flat timing of the controller,
 with its own clock tree at the clk pin and its own extraction, can read
@@ -461,11 +505,12 @@ hold inside the macro 4 to 6 ps worse than the block alone, so the
 block keeps at least 6 ps of hold slack over the 8 ps uncertainty in
 every mode and at every corner (Alcester-LDPC Layered Non-Binary LDPC Decoder,
 section 7). Release 1.1 kept only +1.1 ps at SS (scan_in[5]) and left this to
-the controller. Release 1.2 keeps +32.7 ps at SS, +19.2 ps at TT and
-+8.4 ps at FF, the last on a scan chain hop between two clock gates,
-and no endpoint of any class is under 6 ps (run record Release 1.2
-Commit Run, section 5). The controller's flat timing was not run here,
-because no controller netlist exists.
+the controller. Release 1.2.1 keeps +22.8 ps at SS, +15.7 ps at TT and
++9.3 ps at FF in every mode (sign-off of 6_final.bfdc96f), the last on
+a scan chain hop between two clock gates, so no endpoint is under
+6 ps. Hold by endpoint class was not measured for release 1.2.1. The
+controller's flat timing was not run here, because no controller
+netlist exists.
 
 6. Power
 ========
@@ -480,12 +525,13 @@ leaves to the controller's grid are listed in the following table.
 =====  ============================  ==============================  ============================
 Rail   Own static drop               Left to the controller's grid   Run
 =====  ============================  ==============================  ============================
-VDD    0.64% (4.4 mV)                2.36% of the supply             sign-off of 6_final.94aeaf1
-VSS    0.79% (5.6 mV)                2.21% of the supply             sign-off of 6_final.94aeaf1
+VDD    0.60% (4.2 mV)                2.40% of the supply             sign-off of 6_final.bfdc96f
+VSS    0.77% (5.4 mV)                2.23% of the supply             sign-off of 6_final.bfdc96f
 =====  ============================  ==============================  ============================
 
-The worse rail is VSS, with its largest drop at the SRAM clock buffer
-sram_clkbuf_6 near the north edge. Both figures are estimates, because
+The worse rail is VSS, with its largest drop at wire9784, a buffer of
+the clock tree behind decoder.decode_gate, at x 164.3 um, y 56.2 um.
+Both figures are estimates, because
 the SRAMs' currents come from their typical view and the 3 mW that the
 specification adds to each.
 
@@ -497,12 +543,12 @@ The power of one instance is listed in the following table.
 =================================  ===============  ==========================================
 Figure                             Value            Run
 =================================  ===============  ==========================================
-Workload at TT, total              81.8 mW          sign-off of 6_final.94aeaf1 (estimate)
-Of it in the SRAMs                 56.2 mW          sign-off of 6_final.94aeaf1 (estimate)
-Standard cells, workload           25.6 mW          sign-off of 6_final.94aeaf1
-Leakage at TT                      1.23 mW          sign-off of 6_final.94aeaf1 (estimate)
-Standard cells, full decode        34.3 mW          own idle-power check on 6_final.94aeaf1
-Standard cells, idle slot          2.30 mW (6.7%)   own idle-power check on 6_final.94aeaf1
+Workload at TT, total              81.6 mW          sign-off of 6_final.bfdc96f (estimate)
+Of it in the SRAMs                 56.2 mW          sign-off of 6_final.bfdc96f (estimate)
+Standard cells, workload           25.3 mW          sign-off of 6_final.bfdc96f
+Leakage at TT                      1.23 mW          sign-off of 6_final.bfdc96f (estimate)
+Standard cells, full decode        34.0 mW          own idle-power check on 6_final.bfdc96f
+Standard cells, idle slot          2.21 mW (6.5%)   own idle-power check on 6_final.bfdc96f
 =================================  ===============  ==========================================
 
 The workload is the testbench's ``+test=workload`` run at 0.888 ns. The
@@ -510,7 +556,7 @@ SRAM power comes from the SRAMs' typical Liberty only, so the total and
 the leakage, most of which is in the SRAMs, are estimates. The idle
 figure is the standard-cell power while a converged codeword idles out
 its slot, and leaves the SRAMs out.
-Eight instances at the workload draw an estimated 654.6 mW, against
+Eight instances at the workload draw an estimated 652.6 mW, against
 703.1 mW with release 1.1, whose standard cells drew 31.6 mW each. The
 row-state clock gates and the clock pads at common branch points give
 the difference (run records Release 1.2 Run, section 5, and Release
@@ -519,11 +565,11 @@ the difference (run records Release 1.2 Run, section 5, and Release
 7. Blockages and Keep-outs
 ==========================
 
-The abstract of ``7_views.213028f590c603ea`` obstructs M1 to M9, and
+The abstract of ``7_views.6351f0de663e5859`` obstructs M1 to M9, and
 the threshold-implant layers, over the whole outline from y 0 to
-143.924 um, except for the openings listed in the following table. The
-top 0.796 um of the outline holds no metal of the macro, as in release
-1.1.
+143.879 um, except for the openings listed in the following table. The
+top 0.841 um of the outline holds no metal of the macro, against
+0.796 um in releases 1.1 and 1.2.
 
 =====  ======================================  ==================================
 Layer  Opening                                 Purpose
@@ -541,18 +587,18 @@ The controller may not route over the macro on any layer, M8 and M9
 included, since the grid uses them. The distance from each edge of the
 outline to the nearest metal of the macro, pins' drawn metal included,
 is listed in the following table (um, from the GDS of
-``7_views.213028f590c603ea``).
+``7_views.6351f0de663e5859``).
 
 =====  ======  ======  ======  ======
 Layer  West    East    South   North
 =====  ======  ======  ======  ======
 M1     2.160   2.160   2.151   2.151
-M2     0.571   0.103   1.692   0.801
-M3     0.144   0.108   0.091   0.796
-M4     0.060   0.066   0.096   0.936
-M5     1.968   2.160   0.016   0.925
-M6     2.652   2.923   2.304   1.136
-M7     2.663   4.053   3.509   1.317
+M2     0.571   0.103   0.486   0.846
+M3     0.324   0.108   0.481   0.841
+M4     0.060   0.066   0.576   0.984
+M5     0.144   2.160   0.016   0.973
+M6     2.652   3.547   4.032   1.456
+M7     2.663   4.053   4.638   2.021
 M8     2.631   2.160   4.060   6.860
 M9     4.060   6.266   2.151   2.151
 =====  ======  ======  ======  ======
@@ -574,36 +620,47 @@ rst_n is low, and R0 the first at which it is high again.
 ==============================  =====================  =====================
 Event                           Functional mode        test_mode = 1
 ==============================  =====================  =====================
+s_axis_tready, m_axis_tvalid 0  from E0                from E0
 Reset tree asserted             after E1               after E1
-s_axis_tready, m_axis_tvalid 0  from the cycle         from the cycle
-                                after E1               after E1
 Reset tree released             after R3               after R1
 s_axis_tready 1                 from the cycle         from the cycle
                                 after R4               after R2
 First beat transferred          at R5                  at R3
 ==============================  =====================  =====================
 
-Beats transferred at E0 and E1 can be lost, as can every codeword in
-flight.
+In both modes the fall of rst_n holds s_axis_tready and m_axis_tvalid
+at 0 through a gate at each port, which takes reset_sync's output and
+the root of the reset tree, and the stream units count a transfer only
+from the values at the ports. No beat is therefore transferred at E0 or
+at any later edge up to the release, E1 of a reset that is low at E0
+only included, and the macro counts exactly the transfers that the
+controller sees. A beat transferred before E0 is lost with the codeword
+that the reset cuts, as is every codeword in flight. In functional mode
+the ports read 0 at E0 only when rst_n falls in time before it
+(Alcester-LDPC Interface, section 5).
 
 test_mode bypasses reset_sync, so that the tester drives the reset tree
-from rst_n through its two pipeline stages only, and changes nothing
-else. scan_en selects the scan input of every scan flop and holds the
-five clock gates open. Both must be held at 0 in functional use, as the
-func constraints assume.
+from rst_n through its two pipeline stages only, and the port gates
+from rst_n directly. It changes nothing else. scan_en selects the scan
+input of every scan flop and is the test enable of all 25 clock gates,
+which it holds open. There are two in decode_core, one in
+input_converter and two in output_stage, and each of the four lanes has
+three in check_lane and two in message_generator. test_mode and scan_en
+must both be held at 0 in functional use, as the func constraints
+assume.
 
 9. Scan
 =======
 
 The macro has eight scan chains of SDFHx1 flops, chain k from
-scan_in[k] to scan_out[k]. In release 1.2 six chains hold 1,416 flops
-and two hold 1,417, 11,330 in all, as stitched at placement
-``3_place.9d272a6ed3293c13`` by the method of the run record Scan
-Chains Stitched at Placement. The own scan check on 6_final.94aeaf1
+scan_in[k] to scan_out[k]. In release 1.2.1 six chains hold 1,416
+flops and two hold 1,417, 11,330 in all, as stitched at placement
+``3_place.410e66784fbca55c`` by the method of the run record Scan
+Chains Stitched at Placement. The own scan check on 6_final.bfdc96f
 shifted a pattern through the eight chains and found each of them
 intact. The two reset_sync flops and the six flops of the reset tree
-are not on a chain. One flop of chain 4 (``_080841_``) is the kit's LVT
-SDFHx1, which the ECO stage took to mend the slew of its output net.
+are not on a chain. Every scan flop is the kit's RVT SDFHx1, since the
+ECO stage's slew pass swapped no driver in this layout.
 
 Release 1.3 adds sixteen plain flops outside the chains, the eight of
 decoder.first_weight and output_unit.status_checks[31:24], because the
@@ -622,16 +679,28 @@ low after any shift inside a reset. Release 1.2 needs one.
 
 Shift runs with test_mode and scan_en at 1 and capture with test_mode
 at 1 and scan_en at 0, both at 200 MHz (5.0 ns), with the budgets of
-section 5.1. In both modes the sign-off of 6_final.94aeaf1 found a
-worst setup slack at SS of +0.556 ns. The worst hold slack is +32.7 ps
-at SS, +19.2 ps at TT and +8.4 ps at FF, on the same paths as in func.
+section 5.1. The sign-off of 6_final.bfdc96f found a worst setup slack
+at SS of +0.657 ns in shift, from rst_n to m_axis_tvalid, and
++0.425 ns in capture, from scan_en to the test enable of
+converter.datapath_gate. The worst hold slack is +22.8 ps at SS,
++15.7 ps at TT and +9.3 ps at FF in both modes, on the same paths as in
+func.
 A full load or unload takes 1,417 cycles, 7.09 us at 200 MHz. Every
 SDFHx1 has only an inverted output, so a chain inverts when its flops
 and inverters add up to an odd number. The pattern generator must take
 each chain's parity from the own scan check of the delivered netlist,
 which found chains 3 and 7 (1,417 flops) inverting and the other six
-not inverting on 6_final.94aeaf1, all eight inverting on the first run
-of release 1.2 and none on 6_final.6d1d013 of release 1.1.
+not inverting on 6_final.bfdc96f, as on 6_final.94aeaf1 of release 1.2,
+all eight inverting on the first run of release 1.2 and none on
+6_final.6d1d013 of release 1.1.
+
+scan_en is not held in the capture mode, so sign-off times it from the
+pin to the SE input of each of the 11,330 scan flops and to the test
+enable of each of the 25 clock gates, for setup and hold, under
+capture's budgets (2,000 ps maximum and 0 minimum input delay, counted
+like the others from the mean clock arrival, at 5.0 ns). The capture
+timing models therefore carry scan_en arcs. The tester must switch
+scan_en like any other test input, within capture's budget.
 
 10. Latency for the Read Scheduler
 ==================================
@@ -655,10 +724,11 @@ B   S(B)    L(B)    L(B) at 0.888 ns
 8   11,270  11,274  10.011 us
 ==  ======  ======  ==================
 
-The latency holds while the controller accepts all 73 output beats of a
-codeword within one slot. A codeword may end early on convergence, but
-its output still leaves at L(B). A wait at the output port delays the
-codeword and every later slot by the length of the wait.
+The latency holds while the controller takes each codeword's status
+beat within the bound of Alcester-LDPC Interface, section 3. A codeword
+may end early on convergence, but its output still leaves at L(B). A
+wait at the output port delays the codeword and every later slot by the
+length of the wait.
 
 From release 1.3, bits [31:24] of the status beat carry the
 codeword's first-iteration syndrome weight: the number of the 192

@@ -443,11 +443,12 @@ cycle later.
 
 A codeword that converges before its budget stops the decode clock
 gate and waits out the rest of its decode phase, so its slot keeps the
-length S(B). Standard-cell power in that wait is 6.7% of the power in a
-full decode (2.30 mW against 34.31 mW at TT, limit 15%), measured from
+length S(B). Standard-cell power in that wait is 6.5% of the power in a
+full decode (2.21 mW against 33.97 mW at TT, limit 15%), measured from
 the testbench's workload activity on the final netlist with its
 extracted wires (own idle-power check on run
-``6_final.94aeaf1e04755de1`` of release 1.2; 4.8% in release 1.1).
+``6_final.bfdc96f7677096fb`` of release 1.2.1; 6.7% in release 1.2 and
+4.8% in release 1.1).
 
 6.2 Latency
 -----------
@@ -563,7 +564,8 @@ which synthesis had dropped every inversion, and is void
 (``runs/synth_no_inverters.rst``). The per-unit counts are recorded
 in ``runs/first_synthesis.rst``. Release 1.1 synthesized to 79,573
 cells and 9,670 um2, and release 1.2, whose row-state gates replace the
-enable multiplexers, to 74,889 cells and 9,240 um2.
+enable multiplexers, to 74,889 cells and 9,240 um2. Release 1.2.1
+synthesized to 74,832 cells and 9,234 um2 (``1_synth.1b8b801a95abf17a``).
 
 9. Floorplan
 ============

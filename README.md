@@ -53,7 +53,7 @@ timing and power figure through them is an estimate.
 | DRC, LVS | no marker beyond a stock block's | none; LVS passes (7 of 7) | sign-off |
 | Hand-off views | committed views equal the built ones | rebuilt passes, 19 of 19 | `7_views.6351f0de663e5859` |
 | Hand-off SDC in plain OpenSTA | same port slack as sign-off's mode SDC | 0.0000 ps difference at 164 ports in 9 scenes | `make views` |
-| Timing models against the flat block | none | without input drivers, within 4.6 ps at every port in func, 7.9 ps in shift and 13.9 ps in capture (scan_en, pessimistic), except rst_n in func, read up to 521.7 ps optimistic because a model cannot carry the two-period bound of its fall to the stream registers; with BUFx4 drivers on the inputs and clk, the outputs read up to 14.2 ps optimistic in setup at SS (the clk pin drives two buffers, as in 1.2), the fall of rst_n to the two handshake ports up to 53.9 ps early, and their hold up to 11.9 ps pessimistic (`doc/integration.rst` section 5.3) | `make views-check` |
+| Timing models against the flat block | none | without input drivers, within 3.2 ps at every port in func, SS, TT and FF (the setup of s_axis_tready at SS, whose worst path is the fall of rst_n, not split by path); the test-mode arcs from rst_n pessimistic by up to 7.9 ps and scan_en in capture by up to 13.9 ps; rst_n in func does not compare, since the check's model session adds the reference register's arrival to its bound; with a BUFx4 on clk the outputs read up to 14.3 ps optimistic in setup and the inputs' hold up to 12.4 ps high at SS (`doc/integration.rst` section 5.3) | `make views-check` |
 | Four-state reset | no control output unknown | passes; both handshake ports known from cycle 2 | `make own-checks` |
 | Scan shift | every chain | 8 chains of 1,416 and 1,417 flops, intact | `make own-checks` |
 
