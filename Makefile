@@ -25,9 +25,10 @@ model-test:
 # The locked testbench's reset run expects output beats to go on at E0 and
 # E1, where both handshake ports now read 0, so the bench, coverage and
 # mutants run on a copy with patches/bench.patch applied (patches/patches.mk).
-# The lock is checked on the project itself.
+# The lock is checked on the project itself, with the design check, since
+# a run that judges nothing fails where the lock has nothing to compare.
 lock:
-	signoff run $(CONFIG) --only lock --out build/signoff/lock
+	signoff run $(CONFIG) --only lock,design --out build/signoff/lock
 
 bench: lock patched-bench
 
