@@ -150,3 +150,12 @@ known from cycle 2 of the reset.
   run at commit ``558af4f``.
 - The checks of the bench act at clock edges, so the time of the fall
   within a cycle is covered by timing alone.
+
+6. Continuous integration
+=========================
+
+``.ci/run`` in a fresh clone of commit ``944e835`` with an empty HOME
+ended ``5 passed, 0 failed`` in 22 minutes. The first such run, of
+``7da18a7``, failed its mutants step at ``make lock``, because a lock
+check with nothing to compare judges nothing and fails alone. The
+target now runs the design check with it.
