@@ -22,26 +22,23 @@ model-test:
 	$(PYTHON) -m model.selftest
 
 # ---------------------------------------------------------------- function
-# The locked testbench's reset run expects output beats to go on at E0 and
-# E1, where both handshake ports now read 0, so the bench, coverage and
-# mutants run on a copy with patches/bench.patch applied (patches/patches.mk).
-# The lock is checked on the project itself, with the design check, since
-# a run that judges nothing fails where the lock has nothing to compare.
+# The lock is checked with the design check, since a run that judges
+# nothing fails where the lock has nothing to compare.
 lock:
 	signoff run $(CONFIG) --only lock,design --out build/signoff/lock
 
-bench: lock patched-bench
+bench:
+	signoff run $(CONFIG) --only lock,design,bench --out build/signoff/bench -j $(CORES)
 
-mutants: lock patched-tree
-	cd $(PATCHED_TREE) && signoff run $(CONFIG) --only design,bench,coverage,mutants --out ../signoff/mutants -j $(CORES)
+mutants:
+	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/mutants -j $(CORES)
 
-coverage: patched-tree
-	cd $(PATCHED_TREE) && signoff run $(CONFIG) --only coverage --out ../signoff/coverage -j $(CORES)
+coverage:
+	signoff run $(CONFIG) --only coverage --out build/signoff/coverage -j $(CORES)
 
 # ---------------------------------------------------------------- flow
 include flow/flow.mk
 include flow/views.mk
-include patches/patches.mk
 -include murphi/model.mk
 
 early: place
@@ -51,26 +48,24 @@ early: place
 include scripts/checks.mk
 
 # Every stage from synthesis to GDS and the hand-off views, then the full
-# sign-off run on the patched copy, which compares the committed views, and
-# the project's own checks. A failing sign-off item does not stop the own
-# checks, and the target fails if any of them failed.
+# sign-off run, which compares the committed views, and the project's own
+# checks. A failing sign-off item does not stop the own checks, and the
+# target fails if any of them failed.
 # SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv.
 SIGNOFF_ARGS ?=
 
-signoff: flow views lock patched-tree
+signoff: flow views
 	status=0; \
-	(cd $(PATCHED_TREE) && signoff run $(CONFIG) -D build=../../$(FLOW_DESIGN) \
-	    --out ../signoff/$(FLOW_DESIGN) -j $(CORES) $(SIGNOFF_ARGS)) || status=1; \
-	case " $(SIGNOFF_ARGS) " in *" --record "*) cp $(PATCHED_TREE)/runs/signoff.csv runs/signoff.csv;; esac; \
+	signoff run $(CONFIG) --out build/signoff/$(FLOW_DESIGN) -j $(CORES) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	exit $$status
 
 # The ECO database of make eco-insert, after its final stage. The bench
 # runs for the throughput goal. Coverage, the mutants and the committed
 # views belong to the flow's own run.
-eco-insert-signoff: eco-insert-final patched-tree
-	cd $(PATCHED_TREE) && signoff run $(CONFIG) -D build=../../$(notdir $(ECO_INSERT_BUILD)) \
-	    --only design,bench,gatesim,logic,layout,decks,timing,goals --out ../signoff/eco_insert -j $(CORES)
+eco-insert-signoff: eco-insert-final
+	signoff run $(CONFIG) -D build=$(ECO_INSERT_BUILD) --only design,bench,gatesim,logic,layout,decks,timing,goals \
+	    --out build/signoff/eco_insert -j $(CORES)
 
 # ---------------------------------------------------------------- continuous integration
 CI_STEPS := model-test mutants place early check-floorplan
