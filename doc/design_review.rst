@@ -349,11 +349,12 @@ each one.
      - The top gates both ports with reset_sync's output and the
        tree's root in every mode, and the stream units take a transfer
        and a pop from the port values (interface section 5).
-     - ``reset``, ``testmode`` and ``framing`` with the bench patch:
-       both ports at 0 at E0 and E1, directed cases of an output beat
-       held and leaving at E0, a codeword offered from E1, beats
-       offered at E0 and E1, and a one-beat frame across a one-edge
-       test-mode reset
+     - ``reset``, ``testmode`` and ``framing`` of the locked
+       testbench: both ports at 0 at E0 and E1 in every run, and
+       directed cases of an output beat held and leaving at E0, a
+       codeword offered from E1, beats offered at E0 and E1, and a
+       one-beat frame across a one-edge test-mode reset. They fail on
+       the RTL of release 1.2.
    * - R26
      - Every sign-off mode held scan_en by case analysis, so no edge of
        it was timed to the 11,330 SE pins or the 25 clock-gate test

@@ -7,13 +7,16 @@ Alcester-LDPC Release 1.2.1
 
 Release 1.2.1 of the alcester_ldpc macro is the commit tagged
 ``v1.2.1``. Its flow stages ran from an empty build folder with the
-inputs of commit ``22c8d92``, and ``make signoff SIGNOFF_ARGS=--record``
-at commit ``c05659b`` found each stage up to date by its content stamp
-and ran the sign-off run and the own checks (run record Release 1.2.1:
-Reset Entry and scan_en, final ``6_final.bfdc96f7677096fb``, views
-``7_views.6351f0de663e5859``). The commits after ``c05659b`` change
-documents and records only, none of which is an input of a flow stage
-or of the views. The macro is delivered with the views of section 2 and
+inputs of commit ``22c8d92`` (run record Release 1.2.1: Reset Entry and
+scan_en, final ``6_final.bfdc96f7677096fb``, views
+``7_views.6351f0de663e5859``). ``make signoff SIGNOFF_ARGS=--record`` at
+commit ``d65c0be``, with the locked testbench that checks the reset
+entry, found each stage up to date by its content stamp and ran the
+sign-off run and the own checks (run record Sign-off of d65c0be). The
+commits after ``c05659b``, which committed the views, change documents,
+images, records, the testbench, the pending list and the make targets
+of the bench and sign-off, none of which is an input of a flow stage or
+of the views. The macro is delivered with the views of section 2 and
 the integration notes of Alcester-LDPC Integration.
 
 Release 1.2.1 replaces release 1.2 (tag ``v1.2``, commit ``833ff78``)
@@ -69,11 +72,9 @@ Item                        Figure                              Limit
 Mutants caught              24 of 30 (control 15 of 20)         26 of 30
 ==========================  ==================================  ==================
 
-The locked testbench's reset run expects output beats to go on at E0
-and E1, where the ports now read 0, so it fails on this RTL and stands
-in the pending list too. The bench, the gate simulation, coverage and
-mutants of the sign-off run use a copy with ``patches/bench.patch``
-applied, which checks both ports at 0 there.
+The locked testbench checks both handshake ports at 0 at E0 and E1 in
+every run, with directed reset-entry cases in its reset and testmode
+runs, and every bench and gate-simulation run passes on this RTL.
 
 Setup at SS is the thinnest margin, +5.2 ps, inside the 27 ps setup
 uncertainty. In functional mode the ports read 0 at E0 only when rst_n

@@ -109,6 +109,7 @@ sign-off of 6_final.2b73ea5     GDS, views   +4.8       n/a         +10.0 FF   0
 5_route.dffd5c51a23a4caa        route        +7.4 GR    0 GR        +14.7 GR   0        0 router   n/a       n/a       26
 5_eco.b482bd5cbaee2fd0          ECO          +5.2 X     0 X         +4.8 X     0        0 router   n/a       n/a       26
 sign-off of 6_final.bfdc96f     GDS, views   +5.2       n/a         +9.3 FF    0        0          88,916    11,467    26
+sign-off of 6_final.bfdc96f     GDS, views   +5.2       n/a         +9.3 FF    0        0          88,916    11,467    27
 ==============================  ===========  =========  ==========  =========  =======  =========  ========  ========  ====
 
 The clock-tree and routing figures are from the flow's own sessions on
@@ -248,6 +249,10 @@ figures are also in ``signoff.csv``, written by ``signoff run
     (``release_1_2_1.rst``). Two earlier starts with other constraints
     were stopped in placement and in the tree stage. Sign-off was open
     on mutants only.
+27. ``make signoff SIGNOFF_ARGS=--record`` at ``d65c0be`` on the
+    stages of note 26, with the locked testbench that checks the reset
+    entry, run on the project itself (``signoff_d65c0be.rst``). Same
+    figures; sign-off open on mutants only.
 
 2. Records
 ==========
@@ -324,6 +329,10 @@ The runs that decided something have a record of their own:
 * ``release_1_2_1.rst``: the reset entry at the handshake ports and
   scan_en in capture, the bench patch, the new layout and its
   sign-off.
+* ``signoff_d65c0be.rst``: the locked testbench with the reset-entry
+  checks on the project itself, bench, coverage, mutants and the
+  sign-off of release 1.2.1's stages, and the testbench failing on
+  release 1.2's RTL.
 * ``handoff_sdc_b90e2ce.rst``: the hand-off SDCs checked in plain sta
   on a clock-tree database and on the final database of the 1.2 run,
   the reference pin at each corner, and the check failing on a wrong

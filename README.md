@@ -14,12 +14,14 @@ over nine SRAMs. The macro is one of eight in an SSD controller.
 ## Targets and results
 
 Each figure names the run that made it: a flow stage by its content
-stamp, or a make target. Sign-off and own-check figures come from one
-`make signoff SIGNOFF_ARGS=--record` of release 1.2.1 at commit
-`c05659b`, whose flow stages had just run from an empty build folder
-with the same inputs (final `6_final.bfdc96f7677096fb`, route
-`5_route.dffd5c51a23a4caa`, ECO `5_eco.b482bd5cbaee2fd0`, views
-`7_views.6351f0de663e5859`), recorded in `runs/signoff.csv` and
+stamp, or a make target. The flow stages of release 1.2.1 ran from an
+empty build folder with the inputs of commit `22c8d92` (final
+`6_final.bfdc96f7677096fb`, route `5_route.dffd5c51a23a4caa`, ECO
+`5_eco.b482bd5cbaee2fd0`, views `7_views.6351f0de663e5859`). Sign-off
+and own-check figures come from one `make signoff SIGNOFF_ARGS=--record`
+at commit `d65c0be`, which found each of those stages up to date by its
+content stamp and ran the locked testbench on the project itself,
+recorded in `runs/signoff.csv` and `runs/signoff_d65c0be.rst`. The stages' own run is recorded in
 `runs/release_1_2_1.rst`. The SRAMs have typical views only, so every
 timing and power figure through them is an estimate.
 
@@ -30,10 +32,10 @@ timing and power figure through them is an estimate.
 | Hold, every mode and corner | at least 6 ps over the 8 ps uncertainty | +22.8 ps at SS, +15.7 ps at TT, +9.3 ps at FF, in func, shift and capture | sign-off |
 | Shift and capture setup | 5.0 ns | +657.4 ps shift, +425.4 ps capture (scan_en to a clock-gate enable), at SS | sign-off |
 | scan_en to every SE pin and clock-gate enable | timed in a mode | timed in capture, 11,355 more endpoints than release 1.2 | sign-off |
-| Handshake ports in reset | 0 from E0 to the release | 0 at E0 and E1 in every bench run, both modes; fall of rst_n to the ports 359.2 ps at SS, two-period bound met by +57.2 ps | sign-off bench (patched), timing |
+| Handshake ports in reset | 0 from E0 to the release | 0 at E0 and E1 in every bench run, both modes; fall of rst_n to the ports 359.2 ps at SS, two-period bound met by +57.2 ps | sign-off bench, timing |
 | Placed func WNS at SS | -0.044 ns or better | +0.7 ps, ideal clocks | `3_place.410e66784fbca55c` |
 | Throughput at budget 6 | 680 Mb/s | 680.2 Mb/s (S(6) = 8,582 cycles) | sign-off bench, `+test=workload` |
-| Bench | every run passes | 15 of 15 items, bit-exact against the model, with `patches/bench.patch` | sign-off |
+| Bench | every run passes | 15 of 15 items, bit-exact against the model | sign-off |
 | Gate simulation | every run passes | synthesized and final netlists, every run from every start (24 of 24) | sign-off |
 | Coverage | 90% of lines and branches | 100% lines, 99.5% branches | sign-off |
 | Mutants | 26 of 30, 14 of 20 in control | 24 of 30 (open), control 15 of 20 | sign-off |
@@ -90,7 +92,7 @@ Those of 1.2 come from its release run at `833ff78` (final
 | Setup, func at SS, TT, FF | slack 0 | +0.2, +119.6, +174.3 ps | +5.2, +103.6, +150.9 ps | sign-off |
 | Hold, worst of func, shift, capture at SS, TT, FF | at least 6 ps | +32.7, +19.2, +8.4 ps | +22.8, +15.7, +9.3 ps | sign-off |
 | Setup, capture at SS | slack 0 | +555.6 ps, scan_en not timed | +425.4 ps, on scan_en | sign-off |
-| Handshake ports at E0 and E1 | 0 | 1 while beats wait (functional mode) | 0 | sign-off bench, patched |
+| Handshake ports at E0 and E1 | 0 | 1 while beats wait (functional mode) | 0 | sign-off bench |
 | Standard-cell power, workload at TT | at most 26.9 mW | 25.6 mW | 25.35 mW | sign-off |
 | Skew over every sink, SS and FF | 80 ps | 58.1, 48.4 ps | 57.7, 42.9 ps | `make own-checks` |
 | Port-register skew | 44.4 ps | 29.5 ps | 30.0 ps | sign-off |
@@ -100,26 +102,18 @@ Those of 1.2 come from its release run at `833ff78` (final
 
 The design is not signed off. The sign-off run of release 1.2.1 ended
 
-    SIGNOFF OPEN alcester_ldpc (not signed off): 27 passed; open: mutants; not applicable: lock, frozen, antenna, levels, faults, record
+    SIGNOFF OPEN alcester_ldpc (not signed off): 28 passed; open: mutants; not applicable: frozen, antenna, levels, faults, record
 
-and every own check passed. The lock check, which the copy cannot run,
-passed on the project itself in the same `make signoff`. Its one miss,
-a row of `signoff/pending`, is mutants: the benches catch 24 of 30
-drawn mutants against 26 (15 of 20 in control logic, which passes).
-Three attempts from the ports on each of the six survivors, listed in
-the pending row, did not reach them, and the row gives the reason for
-each. The command's proof stops after 20 s of CPU time and did not
-decide them.
+and every own check passed. Its one miss, a row of `signoff/pending`,
+is mutants: the benches catch 24 of 30 drawn mutants against 26 (15 of
+20 in control logic, which passes). Three attempts from the ports on
+each of the six survivors, listed in the pending row, did not reach
+them, and the row gives the reason for each. The command's proof stops
+after 20 s of CPU time and did not decide them.
 
-The locked testbench's reset run expects output beats to go on at E0
-and E1, where the ports must now read 0, so it fails on this RTL. That
-locked item misstates the requirement, and it stands in
-`signoff/pending` as `alcester_ldpc:bench:run/test=reset`. The bench,
-gate simulation, coverage and mutants of `make bench`, `make mutants`,
-`make signoff` and CI therefore run on a copy of the project with
-`patches/bench.patch` applied (`build/patched/tree`, from
-`patches/patches.mk`). The patch checks both ports at 0 at E0 and E1 and
-adds directed reset-entry cases. On the RTL of `558af4f` it fails the
+The locked testbench checks both handshake ports at 0 at E0 and E1 (R0
+after a one-edge pulse) in every run, and its reset and testmode runs
+carry directed reset-entry cases. On the RTL of `558af4f` it fails the
 framing, reset and testmode runs, and on this RTL every run passes.
 
 Setup at SS is the thinnest margin, +5.2 ps, inside the 27 ps setup
@@ -174,7 +168,7 @@ sign-off run. The LEF and Liberty files are also committed under
 
 The test command is `make ci`, which `.ci/run` calls after installing
 what it needs. It runs the model's self-test, the lock check, the
-patched bench with coverage and mutants, the flow through placement,
+bench with coverage and mutants, the flow through placement,
 the early sign-off run on the placed database and the floorplan check,
 and ends with a line `N passed, N failed`.
 
@@ -185,13 +179,13 @@ Other targets:
 | `make tables`, `make cases` | regenerate the code tables and test cases from the model |
 | `make model` | the Murphi models (outside CI) |
 | `make lock` | the lock check on the project itself |
-| `make bench`, `make mutants`, `make coverage` | the lock check, then design, bench, coverage and mutants on the patched copy |
-| `make patched-tree`, `make patched-bench` | the copy with `patches/bench.patch` applied, and its model self-test and bench |
+| `make bench`, `make mutants` | the lock check, design and bench, and for mutants also coverage and the mutants |
+| `make coverage` | line and branch coverage of the bench |
 | `make synth floorplan place cts route eco final flow` | flow stages, each redone when its inputs' content changes |
 | `make eco-insert` | new and resized cells on the routed database, only their nets rerouted (not an input of the final stage) |
 | `make eco-insert-final`, `make eco-insert-signoff` | the final stage of the ECO database in `build/alcester_ldpc_eco_insert`, and sign-off of it |
 | `make views`, `make views-summary`, `make views-check` | hand-off views, their summary, and the models against the flat block |
-| `make signoff` | every stage from synthesis to GDS, the views, the lock check, the full sign-off run on the patched copy and the own checks (`SIGNOFF_ARGS=--record` writes `runs/signoff.csv`) |
+| `make signoff` | every stage from synthesis to GDS, the views, the full sign-off run with the lock check, and the own checks (`SIGNOFF_ARGS=--record` writes `runs/signoff.csv`) |
 | `make own-checks` | scan shift, four-state reset, SLVT share, skew, idle power, outline, cell count |
 
 ## Tools
