@@ -75,7 +75,14 @@ release 1.2's. Three runs failed, one for each case below::
     fail run/test=reset: BENCH FAIL cycle 3634: s_axis_tready high at E0
     fail run/test=testmode: BENCH FAIL cycle 5274: s_axis_tready high at E1
 
-5. Not met and not run
+5. Continuous integration
+=========================
+
+``.ci/run`` in a fresh clone of commit ``d65c0be`` with an empty HOME
+ended ``5 passed, 0 failed`` in 17 minutes; its mutants step runs the
+locked testbench on the project itself.
+
+6. Not met and not run
 ======================
 
 - Mutants stay at 24 of 30 with the same six survivors (pending row).
