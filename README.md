@@ -21,9 +21,10 @@ empty build folder with the inputs of commit `22c8d92` (final
 and own-check figures come from one `make signoff SIGNOFF_ARGS=--record`
 at commit `d65c0be`, which found each of those stages up to date by its
 content stamp and ran the locked testbench on the project itself,
-recorded in `runs/signoff.csv` and `runs/signoff_d65c0be.rst`. The stages' own run is recorded in
-`runs/release_1_2_1.rst`. The SRAMs have typical views only, so every
-timing and power figure through them is an estimate.
+recorded in `runs/signoff.csv` and `runs/signoff_d65c0be.rst`. The
+stages' own run is recorded in `runs/release_1_2_1.rst`. The SRAMs have
+typical views only, so every timing and power figure through them is an
+estimate.
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
